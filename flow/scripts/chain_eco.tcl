@@ -5,34 +5,10 @@
 # tree's mean arrival, as sign-off reads them. Writes 6_1_fill.odb and its
 # SDC, from which the flow's final step goes on.
 
-source $::env(SCRIPTS_DIR)/util.tcl
-source_env_var_if_exists PLATFORM_TCL
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/5_route.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
-set ::clock_tree_built 1
-read_sdc $::env(CHAIN_SDC_FILE)
-foreach corner [sta::scenes] {
-  read_spef -corner $corner $::env(SPEF_FILE)
-}
-proc chain_eco_slack {when} {
-  foreach corner [sta::scenes] {
-    puts [format "chain_eco: %s %s, setup WNS %.1f ps, hold WNS %.1f ps" $corner $when \
-      [sta::time_sta_ui [sta::worst_slack_scene $corner max]] [sta::time_sta_ui [sta::worst_slack_scene $corner min]]]
-  }
-}
-chain_eco_slack before
-
-set block [ord::get_db_block]
-set placements {}
-foreach inst [$block getInsts] {
-  dict set placements $inst [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-
-# Incremental routing from here on
-source $::env(FASTROUTE_TCL)
-remove_fillers
-global_route -start_incremental
+set eco_tag chain_eco
+set eco_input $::env(RESULTS_DIR)/5_route.odb
+set eco_sdc $::env(CHAIN_SDC_FILE)
+source $::env(FLOW_SCRIPTS)/eco_common.tcl
 
 # Clock pin
 # chain_pins.tcl places clk as a 64 nm square, twice the M6 width, and the
@@ -59,40 +35,7 @@ if {[$box yMax] - [$box yMin] > [$layer getWidth]} {
 
 # Port buffers
 # Scan stitching left a few scan ports on a flop or shared with logic.
-# Each gets a buffer of its own beside the pin.
-set port_master [[ord::get_db] findMaster $::env(CHAIN_ECO_PORT_BUFFER)]
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND CLOCK} || [$bterm getName] eq "clk"} {
-    continue
-  }
-  set iterms [$net getITerms]
-  if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
-    continue
-  }
-  set name chain_port_buffer_[incr port_buffers]
-  set buffer [odb::dbInst_create $block $port_master $name]
-  set inner [odb::dbNet_create $block ${name}_net]
-  if {[$bterm getIoType] eq "INPUT"} {
-    foreach iterm $iterms {
-      $iterm disconnect
-      $iterm connect $inner
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $inner
-  } else {
-    $bterm disconnect
-    $bterm connect $inner
-    odb::dbWire_destroy [$net getWire]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $inner
-  }
-  set pin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
-  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
-  $buffer setPlacementStatus PLACED
-  puts "chain_eco: [$bterm getName] buffered"
-}
+eco_buffer_ports $::env(CHAIN_ECO_PORT_BUFFER) chain_port_buffer_ {clk}
 
 # Clock arrivals at SS
 source $::env(FLOW_SCRIPTS)/chain_clock_balance.tcl
@@ -168,44 +111,25 @@ foreach inst [$block getInsts] {
   dict lappend bins [expr {[$box xMin] / $reach}],[expr {[$box yMin] / $reach}] $inst
 }
 set changed {}
-foreach inst [$block getInsts] {
-  if {![dict exists $placements $inst]
-      || [dict get $placements $inst] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    set box [$inst getBBox]
-    set column [expr {[$box xMin] / $reach}]
-    set row [expr {[$box yMin] / $reach}]
-    foreach dx {-1 0 1} {
-      foreach dy {-1 0 1} {
-        if {[dict exists $bins [expr {$column + $dx}],[expr {$row + $dy}]]} {
-          foreach neighbour [dict get $bins [expr {$column + $dx}],[expr {$row + $dy}]] {
-            dict set changed $neighbour 1
-          }
+foreach inst [eco_changed_insts] {
+  set box [$inst getBBox]
+  set column [expr {[$box xMin] / $reach}]
+  set row [expr {[$box yMin] / $reach}]
+  foreach dx {-1 0 1} {
+    foreach dy {-1 0 1} {
+      if {[dict exists $bins [expr {$column + $dx}],[expr {$row + $dy}]]} {
+        foreach neighbour [dict get $bins [expr {$column + $dx}],[expr {$row + $dy}]] {
+          dict set changed $neighbour 1
         }
       }
     }
   }
 }
-set nets {}
-foreach inst [dict keys $changed] {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set nets $net 1
-    }
-  }
-}
-foreach net [dict keys $nets] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "chain_eco: [dict size $changed] cells near the changes, [dict size $nets] nets to route again"
+set nets [eco_nets_of [dict keys $changed]]
+eco_destroy_wires $nets
+puts "chain_eco: [dict size $changed] cells near the changes, [llength $nets] nets to route again"
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
 
-# Fill and supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+# Fill, supplies and the database
+eco_write $::env(RESULTS_DIR)/6_1_fill.odb

@@ -7,34 +7,10 @@
 # the nets that the first round routes again carry no extracted parasitics
 # during its repair.
 
-source $::env(SCRIPTS_DIR)/util.tcl
-source_env_var_if_exists PLATFORM_TCL
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(ECO_INPUT)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC_FILE)
-foreach corner [sta::scenes] {
-  read_spef -corner $corner $::env(SPEF_FILE)
-}
-proc top_eco_slack {when} {
-  foreach corner [sta::scenes] {
-    puts [format "top_eco: %s %s, setup WNS %.1f ps, hold WNS %.1f ps" $corner $when \
-      [sta::time_sta_ui [sta::worst_slack_scene $corner max]] [sta::time_sta_ui [sta::worst_slack_scene $corner min]]]
-  }
-}
-top_eco_slack before
-
-set block [ord::get_db_block]
-set placements {}
-foreach inst [$block getInsts] {
-  dict set placements $inst [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-
-# Incremental routing from here on
-source $::env(FASTROUTE_TCL)
-remove_fillers
-global_route -start_incremental
+set eco_tag top_eco
+set eco_input $::env(ECO_INPUT)
+set eco_sdc $::env(TOP_SDC_FILE)
+source $::env(FLOW_SCRIPTS)/eco_common.tcl
 
 # Clock pin
 # top_pins.tcl places clk as a 48 nm square on M5, a width that the layer's
@@ -68,46 +44,7 @@ if {[$box xMax] - [$box xMin] != $width} {
 }
 
 # Port buffers
-# A port that reaches more than one pin or a pin other than a buffer's,
-# which scan stitching can leave, gets a buffer of its own beside the pin.
-set port_master [[ord::get_db] findMaster $::env(TOP_ECO_PORT_BUFFER)]
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND CLOCK} || [$bterm getName] in {clk hclk}} {
-    continue
-  }
-  set iterms [$net getITerms]
-  if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
-    continue
-  }
-  set name top_port_buffer_[incr port_buffers]
-  set buffer [odb::dbInst_create $block $port_master $name]
-  set inner [odb::dbNet_create $block ${name}_net]
-  if {[$bterm getIoType] eq "INPUT"} {
-    foreach iterm $iterms {
-      $iterm disconnect
-      $iterm connect $inner
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $inner
-  } else {
-    # The cells move to the new net and the port keeps its own. A tied
-    # output's net carries the port's name, and a port moved off it left
-    # two nets of that name in the netlist, which read as a loop.
-    foreach iterm $iterms {
-      $iterm disconnect
-      $iterm connect $inner
-    }
-    odb::dbWire_destroy [$net getWire]
-    [$buffer findITerm A] connect $inner
-    [$buffer findITerm Y] connect $net
-  }
-  set pin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
-  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
-  $buffer setPlacementStatus PLACED
-  puts "top_eco: [$bterm getName] buffered"
-}
+eco_buffer_ports $::env(TOP_ECO_PORT_BUFFER) top_port_buffer_ {clk hclk}
 
 # Spine clock offset
 # Routed, the spine flops and the partition pins do not keep the distance
@@ -178,7 +115,7 @@ repair_timing -hold -setup_margin 0 -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -sk
 # and the router stopped there (DRT-1231).
 set padded 0
 foreach inst [$block getInsts] {
-  if {![dict exists $placements $inst] || [lindex [dict get $placements $inst] 1] ne [[$inst getMaster] getName]} {
+  if {![dict exists $::eco_placements $inst] || [lindex [dict get $::eco_placements $inst] 1] ne [[$inst getMaster] getName]} {
     dpl::set_padding_inst $inst 1 1
     incr padded
   }
@@ -188,28 +125,13 @@ detailed_placement
 
 # Nets to route again
 # Every net of a new, moved or resized instance
-set changed {}
-foreach inst [$block getInsts] {
-  if {![dict exists $placements $inst]
-      || [dict get $placements $inst] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    dict set changed $inst 1
-  }
-}
+set changed [eco_changed_insts]
 set nets {}
-foreach inst [dict keys $changed] {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set nets $net 1
-    }
-  }
+foreach net [eco_nets_of $changed] {
+  dict set nets $net 1
 }
-foreach net [dict keys $nets] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "top_eco: [dict size $changed] cells changed, [dict size $nets] nets to route again"
+eco_destroy_wires [dict keys $nets]
+puts "top_eco: [llength $changed] cells changed, [dict size $nets] nets to route again"
 
 # The incremental router counts the routed wires against each gcell and
 # reported congestion (GRT-0232) where the first global route had none. The
@@ -240,9 +162,5 @@ puts "top_eco: $kept clock nets keep their wires"
 detailed_route -output_drc $::env(REPORTS_DIR)/[file rootname [file tail $::env(ECO_OUTPUT)]]_drc.rpt \
   -droute_end_iter 64 -verbose 1
 
-# Fill and supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-write_db $::env(ECO_OUTPUT)
-write_sdc -no_timestamp [file rootname $::env(ECO_OUTPUT)].sdc
+# Fill, supplies and the database
+eco_write $::env(ECO_OUTPUT)
