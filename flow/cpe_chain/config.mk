@@ -19,10 +19,14 @@ export ADDITIONAL_LIBS = $(foreach ram,$(RAMS),$(ASAP7_DIR)/lib/NLDM/$(ram).lib)
 # Floorplan
 # First synthesis: 8,168 um2 of cells (61,285 cells, 8,709 flops), which
 # scan makes 8,803 um2, plus about 90 um2 of taps and 4,575 um2 of RAM.
-# At 54% that needs 24,900 um2 of core, so 144.018 x 172.8 um at an
-# aspect of 1.2, with a 1.08 um ring to the die edge.
-export CORE_AREA = 1.08 1.08 145.098 173.88
-export DIE_AREA = 0 0 146.178 174.96
+# A core sized at 54% of that (144.018 x 172.8 um, 55.0% once placed)
+# ended at 58.74% in the signed-off layout (cpe_chain_final_4): the clock
+# tree, hold buffers and timing repair add about 930 um2, 6.8% of the
+# placed content. The core is therefore sized so that the final layout
+# lands near 55%: 148.392 x 178.2 um (2,748 sites by 660 rows, aspect
+# 1.2009), about 51.8% once placed, with a 1.08 um ring to the die edge.
+export CORE_AREA = 1.08 1.08 149.472 179.28
+export DIE_AREA = 0 0 150.552 180.36
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/chain_macros.tcl

@@ -39,11 +39,11 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/cpe_chain_slow.l
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/cpe_chain_fast.lib
 
 # Floorplan
-# Four partitions of 146.178 x 174.96 um as mirrored pairs, a 30 um spine
+# Four partitions of 150.552 x 180.36 um as mirrored pairs, a 30 um spine
 # strip between them, a 10 um channel between north and south and a 5 um
 # margin at the die edge. Signals route up to M7; M8 and M9 carry power.
-export DIE_AREA = 0 0 332.356 369.92
-export CORE_AREA = 1.08 1.08 331.276 368.84
+export DIE_AREA = 0 0 341.104 380.72
+export CORE_AREA = 1.08 1.08 340.024 379.64
 export PARTITION_MARGIN = 5.0
 export PARTITION_CHANNEL = 10.0
 export MIN_ROUTING_LAYER = M2
