@@ -98,38 +98,10 @@ puts "chain_eco: $::chain_pad_count clock pads added"
 set_dont_use $::env(DONT_USE_CELLS)
 repair_timing -setup -setup_margin $::env(CHAIN_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -setup_margin 0 -hold_margin $::env(CHAIN_ECO_HOLD_MARGIN) -verbose
-detailed_placement
 
-# Nets to route again
-# Every net of a new, moved or resized instance, and every net of the cells within
-# 2 um of one. A new neighbour can take the access point that an untouched
-# pin was routed to, and the router then stops on that pin (DRT-1231).
-set reach [expr {2 * [$block getDbUnitsPerMicron]}]
-set bins {}
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  dict lappend bins [expr {[$box xMin] / $reach}],[expr {[$box yMin] / $reach}] $inst
-}
-set changed {}
-foreach inst [eco_changed_insts] {
-  set box [$inst getBBox]
-  set column [expr {[$box xMin] / $reach}]
-  set row [expr {[$box yMin] / $reach}]
-  foreach dx {-1 0 1} {
-    foreach dy {-1 0 1} {
-      if {[dict exists $bins [expr {$column + $dx}],[expr {$row + $dy}]]} {
-        foreach neighbour [dict get $bins [expr {$column + $dx}],[expr {$row + $dy}]] {
-          dict set changed $neighbour 1
-        }
-      }
-    }
-  }
-}
-set nets [eco_nets_of [dict keys $changed]]
-eco_destroy_wires $nets
-puts "chain_eco: [dict size $changed] cells near the changes, [llength $nets] nets to route again"
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+# Legalization and routing
+eco_legalize
+eco_route $::env(REPORTS_DIR)/5_4_eco_drc.rpt
 
 # Fill, supplies and the database
 eco_write $::env(RESULTS_DIR)/6_1_fill.odb

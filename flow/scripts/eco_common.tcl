@@ -123,6 +123,60 @@ proc eco_destroy_wires {nets} {
   }
 }
 
+# Legalization
+# New and resized cells keep one free site on either side. Placed against
+# an untouched flop, a hold buffer took the only access point of its SE pin
+# and the router stopped there (DRT-1231).
+proc eco_legalize {} {
+  set padded 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $::eco_placements $inst]
+        || [lindex [dict get $::eco_placements $inst] 1] ne [[$inst getMaster] getName]} {
+      dpl::set_padding_inst $inst 1 1
+      incr padded
+    }
+  }
+  puts "$::eco_tag: $padded new or resized cells legalized with a free site on either side"
+  detailed_placement
+}
+
+# Routing
+# The nets of every new, moved or resized instance lose their wires and are
+# routed globally again. The incremental router counts the routed wires
+# against each gcell and reported congestion (GRT-0232) where the first
+# global route had none; the detailed router is left to resolve it.
+#
+# Routing only the changed nets, with or without their neighbours' nets,
+# stopped on the pin of an untouched flop (DRT-1231 at the top on an SE pin,
+# in the partition on a D pin). Every data wire is therefore taken out and
+# the detailed router starts again from the guides, as at the first
+# routing. The clock nets that the round did not change keep their wires:
+# rerouted too, the top's spine flops spread further at SS (cpe_top final 5).
+proc eco_route {drc_report} {
+  set block [ord::get_db_block]
+  set changed [eco_changed_insts]
+  set nets {}
+  foreach net [eco_nets_of $changed] {
+    dict set nets $net 1
+  }
+  eco_destroy_wires [dict keys $nets]
+  puts "$::eco_tag: [llength $changed] cells changed, [dict size $nets] nets to route again"
+  global_route -end_incremental -allow_congestion
+  set kept 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    if {[$net getSigType] eq "CLOCK" && ![dict exists $nets $net]} {
+      incr kept
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "$::eco_tag: $kept clock nets keep their wires"
+  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+}
+
 # Fill, supplies, and the database with its SDC
 proc eco_write {odb} {
   filler_placement $::env(FILL_CELLS)

@@ -109,58 +109,9 @@ repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -cap_margin $::env(TOP_EC
 repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
 repair_timing -hold -setup_margin 0 -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -skip_buffer_removal -verbose
 
-# Legalization
-# New and resized cells keep one free site on either side. Placed against
-# an untouched flop, a hold buffer took the only access point of its SE pin
-# and the router stopped there (DRT-1231).
-set padded 0
-foreach inst [$block getInsts] {
-  if {![dict exists $::eco_placements $inst] || [lindex [dict get $::eco_placements $inst] 1] ne [[$inst getMaster] getName]} {
-    dpl::set_padding_inst $inst 1 1
-    incr padded
-  }
-}
-puts "top_eco: $padded new or resized cells legalized with a free site on either side"
-detailed_placement
-
-# Nets to route again
-# Every net of a new, moved or resized instance
-set changed [eco_changed_insts]
-set nets {}
-foreach net [eco_nets_of $changed] {
-  dict set nets $net 1
-}
-eco_destroy_wires [dict keys $nets]
-puts "top_eco: [llength $changed] cells changed, [dict size $nets] nets to route again"
-
-# The incremental router counts the routed wires against each gcell and
-# reported congestion (GRT-0232) where the first global route had none. The
-# detailed router is left to resolve it.
-global_route -end_incremental -allow_congestion
-
-# Detailed routing from the guides
-# Routing only the changed nets stopped on the SE pin of an untouched flop
-# (DRT-1231), with or without its neighbours' nets, and with three access
-# points sought for each pin. Every data wire is taken out and the router
-# starts again from the guides, as at the first routing. The clock nets
-# that the round did not change keep their wires: rerouted too, the spine
-# flops' spread at SS grew from 36.3 to 39.5 ps over two rounds (cpe_top
-# final 5), and a CORDIC path that the repair had left at +11.8 ps came out
-# at -7.9 ps.
-set kept 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
-    continue
-  }
-  if {[$net getSigType] eq "CLOCK" && ![dict exists $nets $net]} {
-    incr kept
-    continue
-  }
-  odb::dbWire_destroy [$net getWire]
-}
-puts "top_eco: $kept clock nets keep their wires"
-detailed_route -output_drc $::env(REPORTS_DIR)/[file rootname [file tail $::env(ECO_OUTPUT)]]_drc.rpt \
-  -droute_end_iter 64 -verbose 1
+# Legalization and routing
+eco_legalize
+eco_route $::env(REPORTS_DIR)/[file rootname [file tail $::env(ECO_OUTPUT)]]_drc.rpt
 
 # Fill, supplies and the database
 eco_write $::env(ECO_OUTPUT)
