@@ -16,3 +16,13 @@ export CHAIN_ECO_SKEW_BELOW = 5
 export CHAIN_ECO_SKEW_ROOM = 100
 export CHAIN_ECO_SKEW_CAP = 30
 export CHAIN_ECO_RAM_AHEAD_MAX = 45
+
+# The top carries chain i from the scan_out pins of u_chain3, at the south
+# end of its inner edge, to the scan_out ports at the north end of the spine
+# (about 360 um), which the partition's own 400 ps output budget does not
+# count. On the 148.4 x 178.2 um core the last flop of chain 1 lay 100 um from
+# its pin, 605 ps from the clock pin at SS, and the top missed setup on
+# scan_out[1] by 42 ps at global route. The ECO's setup repair therefore
+# works on the scan outputs against 780 ps of outside delay; the SDC's own
+# budget is read again before the database is written.
+export CHAIN_ECO_SCAN_OUT_DELAY = 780

@@ -95,8 +95,17 @@ dict for {tap sinks} $gate_sinks {
 puts "chain_eco: $::chain_pad_count clock pads added"
 
 # Setup and hold repair
+# The scan outputs are repaired against the tighter outside delay of
+# CHAIN_ECO_SCAN_OUT_DELAY (see eco.mk), and the SDC is read again before
+# hold repair, so that hold and the database's SDC keep its own budgets.
 set_dont_use $::env(DONT_USE_CELLS)
+set_output_delay -max $::env(CHAIN_ECO_SCAN_OUT_DELAY) {*}[at_mean_arrival clk] [get_ports scan_out*]
 repair_timing -setup -setup_margin $::env(CHAIN_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+foreach port [get_ports scan_out*] {
+  puts [format "chain_eco: %s setup slack %.1f ps against %s ps outside" [get_full_name $port] \
+    [get_property $port slack_max] $::env(CHAIN_ECO_SCAN_OUT_DELAY)]
+}
+read_sdc $::eco_sdc
 repair_timing -hold -setup_margin 0 -hold_margin $::env(CHAIN_ECO_HOLD_MARGIN) -verbose
 
 # Legalization and routing
