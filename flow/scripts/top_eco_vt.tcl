@@ -48,19 +48,32 @@ if {$::env(VT_PHASE) eq "choose"} {
   set_dont_use $::env(DONT_USE_CELLS)
   repair_timing -setup -sequence vt_swap -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
   top_vt_slack after
+  # Only a change of flavour (the suffix L, R or SL) is a swap. The
+  # resizer's vt_swap also took an INVx4 to an INVx5 of another footprint
+  # (clean rebuild of cpe_top): such changes are left out and counted, so
+  # the slack printed above can be better than the database will give.
   set stream [open $::env(VT_SWAPS) w]
   set swaps 0
+  set skipped 0
   foreach inst [$block getInsts] {
     if {![dict exists $masters [$inst getName]]} {
       error "top_eco_vt: [$inst getName] is new"
     }
-    if {[[$inst getMaster] getName] ne [dict get $masters [$inst getName]]} {
-      puts $stream "[$inst getName]\t[dict get $masters [$inst getName]]\t[[$inst getMaster] getName]"
-      incr swaps
+    set old [dict get $masters [$inst getName]]
+    set new [[$inst getMaster] getName]
+    if {$new eq $old} {
+      continue
     }
+    if {[regsub {_ASAP7_75t_(L|R|SL)$} $new ""] ne [regsub {_ASAP7_75t_(L|R|SL)$} $old ""]} {
+      puts "top_eco_vt: $old to $new on [$inst getName] is not a change of flavour, left out"
+      incr skipped
+      continue
+    }
+    puts $stream "[$inst getName]\t$old\t$new"
+    incr swaps
   }
   close $stream
-  puts "top_eco_vt: $swaps swaps written to $::env(VT_SWAPS)"
+  puts "top_eco_vt: $swaps swaps written to $::env(VT_SWAPS), $skipped other changes left out"
 } elseif {$::env(VT_PHASE) eq "apply"} {
   set db [ord::get_db]
   set stream [open $::env(VT_SWAPS)]
