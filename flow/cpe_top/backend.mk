@@ -5,12 +5,15 @@
 # all placed by top_cts.tcl; the tree builder works below the spine root and
 # on hclk alone. top_post_cts.tcl then pads the spine flops to
 # TOP_PARTITION_LATENCY after the partition clock pins at the slow corner,
-# on placement parasitics. Flat, the partition's flops sit 278 to 338 ps
-# after its pin there and its RAM clock pins 250 to 268 ps, so the spine
-# aims at 290 ps routed, the middle of that span, which keeps the flat skew
-# inside the partition's own. Routed, the spine came out 13 ps closer to
-# the pins than the placement estimate, hence 300 here, and the ECO trims
-# what remains with pads at the spine root (TOP_ECO_SPINE_OFFSET). The SDC
+# on placement parasitics. On the 144.0 x 172.8 um partition core, whose
+# views carried a mean flop arrival of 269.9 ps at SS, the partition's flops
+# sat 278 to 338 ps after its pin flat and its RAM clock pins 250 to 268 ps,
+# so the spine aimed at 290 ps routed, which kept the flat skew inside the
+# partition's own. Routed, the spine came out 13 ps closer to the pins than
+# the placement estimate, hence 300 then. The 148.4 x 178.2 um core's views
+# carry 292.4 ps, 22.5 ps later, so both targets move by 22 ps: 322 here and
+# 312 routed. The ECO trims what remains with pads at the spine root
+# (TOP_ECO_SPINE_OFFSET). The SDC
 # is read again after the tree, so it is passed under a name that the flow
 # does not clear between stages.
 export TOP_SDC_FILE = $(SDC_FILE)
@@ -23,7 +26,7 @@ export TOP_TRUNK_CELL = BUFx12f_ASAP7_75t_L
 export TOP_TRUNK_STEP = 62
 export TOP_CENTRE_CELL = BUFx16f_ASAP7_75t_L
 export TOP_BRANCH_CELL = BUFx12f_ASAP7_75t_L
-export TOP_PARTITION_LATENCY = 300
+export TOP_PARTITION_LATENCY = 322
 export TOP_CLOCK_PAD_CELL = BUFx2_ASAP7_75t_L
 export TOP_CLOCK_PAD_DELAY = 21
 export TOP_CLOCK_TARGET_QUANTILE = 1.0

@@ -8,7 +8,9 @@
 # Six BUFx2 drivers of 180 um nets into partition
 # pins came out of the rerouted round at up to 355 ps of slew against 320,
 # hence 20% of margin on slew and capacitance.
-export TOP_ECO_SPINE_OFFSET = 290
+# Spine flops after the partition pins at SS, routed: see TOP_PARTITION_LATENCY
+# in backend.mk
+export TOP_ECO_SPINE_OFFSET = 312
 export TOP_ECO_SETUP_MARGIN = 20
 export TOP_ECO_SLEW_MARGIN = 20
 # Hold: flat timing of final 5 read the partitions' correlator outputs into
