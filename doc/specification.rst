@@ -402,11 +402,14 @@ figure.
 
 The first full-size synthesis gave 61,285 cells (8,709 flops) and 8,168 um2,
 which scan makes 8,803 um2. With about 90 um2 of taps and 4,575 um2 of RAM,
-54% needs 24,900 um2 of core, so the core is 144.0 x 172.8 um (aspect 1.200).
-Utilization is checked at 54% plus or minus 3 points, because the clock tree
-and repair add about a tenth of the standard-cell area after the core is
-sized, which is about 3 points here. The run records give the measured
-figures.
+54% needs 24,900 um2 of core, so the first core was 144.0 x 172.8 um (aspect
+1.200). It was 55.0% full once placed and 58.74% in the signed-off layout
+(run cpe_chain_final_4): the clock tree, hold buffers and timing repair added
+about 930 um2, 6.8% of the placed content. The core is therefore 148.4 x
+178.2 um (2,748 sites by 660 rows, aspect 1.201), 51.9% full once placed, so
+that the final layout lands near 55%. Utilization is checked at 54% plus or
+minus 3 points, on the placed partition in CI and on the final layout. The
+run records give the measured figures.
 
 The RAMs stand upright in two columns of 126 um each, stacked with gaps of
 2 um or less because their pins are only on one side.
@@ -487,11 +490,10 @@ width      5 + 121 + 1 + 30 + 1 + 121 + 5               284
 height     5 + 146 + 10 + 146 + 5                       312
 =========  ===========================================  ======
 
-With the partition sized from the first synthesis (146.2 x 175.0 um with its
-ring), the placed top is 5 + 146.2 + 30 + 146.2 + 5 = 332.4 um wide and
-5 + 175.0 + 10 + 175.0 + 5 = 369.9 um tall (run cpe_top_r2). The partitions
-abut the spine strip there, so the only channels are the 10 um ones between
-north and south.
+With the partition as built (150.6 x 180.4 um with its ring), the top is
+5 + 150.6 + 30 + 150.6 + 5 = 341.1 um wide and 5 + 180.4 + 10 + 180.4 + 5 =
+380.7 um tall. The partitions abut the spine strip, so the only channels are
+the 10 um ones between north and south.
 
 The north end carries about 270 pins and the south end about 80. Both fit the
 spine's 30 um on M5 and M7. Each ``rxN_`` group sits on the west or east edge
@@ -703,7 +705,7 @@ quantity                   value                   derivation
 =========================  ======================  ==============================================
 partition core             about 121 x 146 um      (5,000 + 4,574) um2 / 0.54 = 17,700 um2,
                                                    height 1.2 x width
-die                        332.4 x 369.9 um        see Floorplan, Top (plan: 284 x 312 um)
+die                        341.1 x 380.7 um        see Floorplan, Top (plan: 284 x 312 um)
 PT-RS buffer               128 entries             largest P
 data FIFO                  64 entries              41 + 8 + margin, see Phase-loop latency
 channel queue              8 entries               one credit for each cycle of the credit loop

@@ -20,3 +20,6 @@ cpe_top_final_3,2026-12-25,cpe_top,final (--only timing,layout),-9.4,,7.7,0,0,47
 cpe_top_final_5,2026-12-26,cpe_top,final (whole sign-off FAIL on setup only),-7.9,-22.5,6.9,0,0,4406.0,34105,774a18e
 cpe_top_final_6,2026-12-26,cpe_top,final (--only slack electrical clocks),-2.3,-2.3,17.3,0,,,,367b175
 cpe_top_final_7,2026-12-26,cpe_top,final (SIGNOFF PASS),4.0,0.0,17.3,0,0,4562.4,36241,dc43944
+clean_build_1,2026-12-26,cpe_top,top ECO second round (make signoff stopped in the VT step),-69.7,,,,,,,f0e6e1a
+cpe_chain_final_5,2026-12-26,cpe_chain,final (SIGNOFF PASS),6.3,0.0,4.5,0,0,10128.2,75055,3d05834
+cpe_top_final_8,2026-12-26,cpe_top,ECO first round extracted (stopped),-1964.0,,-832.5,0,0,,,c67772e
