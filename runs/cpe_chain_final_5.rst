@@ -54,10 +54,11 @@ The three ECO runs
 Sign-off
 --------
 
-``signoff run signoff/cpe_chain.toml -j 6 --record`` on the third run's
-database, from the build folder of these runs, ended in ``SIGNOFF PASS
-cpe_chain: 26 passed``; ``lock`` was not applicable there, as that folder
-has no locked limits beside it. In both modes at SS, TT and FF:
+``signoff run signoff/cpe_chain.toml -j 12 --record`` on the third run's
+database, from the checkout at commit 15483e7, ended in ``SIGNOFF PASS
+cpe_chain: 27 passed``, lock included, in both modes at SS, TT and FF (a run
+from the build folder's own checkout, where the locked limits could not be
+compared, had passed the other 26 on the same database):
 
 .. code-block:: text
 

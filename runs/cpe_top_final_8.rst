@@ -45,9 +45,11 @@ Attempt 2 (partition from its third ECO run, spine targets 322 and 312 ps)
    -832.5   slack (VIOLATED)                                            (hold at FF into u_spine.u_load.head_data[46])
 
 The first round routed without a violation, but the extraction of its
-result gave the useful-skew pad ``top_skew_clock_pad_36`` 864 ps of delay
-into its flop's clock pin; every pad stands within 5 um of its flop, so the
-wire of that new clock net, not the placement, is at fault. The second
+result gave the useful-skew pad ``top_skew_clock_pad_36`` a cell delay of
+864 ps. Every pad stands within 5 um of its flop (this one 1.7 um), and the
+pad is fed from the leaf net of ``clkbuf_leaf_87``, 36 um away, which the
+round rerouted as a net of a new cell; a broken or detoured route of that
+leaf net, not the placement, is the likely fault. It was not confirmed. The second
 round was stopped, since its repair would have worked against that clock.
 The cause in the routed net was not traced. ``scan_out[1]`` stood at -8.5 ps
 after the first round's repair, before its reroute.

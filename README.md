@@ -15,65 +15,87 @@ built in ASAP7 for 1.0 GHz.
 ## Status
 
 The RTL of both levels is complete at full size and frozen at commit
-d1a0706 (see the Specification, RTL freeze). Both levels are signed off:
-`signoff run signoff/cpe_chain.toml` ended in `SIGNOFF PASS` on run
-cpe_chain_final_4 (commit efc2db7), and `signoff run signoff/cpe_top.toml`
-ended in `SIGNOFF PASS` on run cpe_top_final_7 (commit dc43944), each in both
-modes at SS, TT and FF. The top's figures below come from commit dc43944 and
-the partition's from commit efc2db7; each names the run that made it, and the
-run records are in `runs/`.
+d1a0706 (see the Specification, RTL freeze).
 
-The project's own checks ran on both final layouts (cpe_chain_final_4 with
-cpe_top_final_7). All pass but one: the partition's final utilization is
-58.74% against the 54% that the specification asks for (the check allows 3 points
-either side). The core was sized at 55.0% from the scan netlist, and the
-tree, hold and timing repair added the rest; a larger partition core means a
-new partition layout and a new top floorplan, which have not been done. It
-stands in `signoff/pending` as a project row. `make signoff` from a clean
-checkout has not been run end to end; each stage was rebuilt by `make` from
-the committed files as it changed.
+**Partition, current floorplan: signed off.** The partition core is now
+148.4 x 178.2 um (it was 144.0 x 172.8 um), so that the final layout meets
+the specification's 54% utilization: 55.92% final, 51.9% placed. The
+partition was built from an empty build folder by `make` on commit 3d05834,
+and `signoff run signoff/cpe_chain.toml` ended in `SIGNOFF PASS` on run
+cpe_chain_final_5 (commit 15483e7 for the run, the same flow files), in
+both modes at SS, TT and FF.
+
+**Top, current floorplan (341.1 x 380.7 um die): not closed.** Run
+cpe_top_final_8 stopped in the ECO: its first round's rerouted clock left a
+useful-skew pad at 864 ps of delay, and `scan_out[1]` stood at -8.5 ps after
+that round's repair (the partition's long scan-out arc; see the record). No
+sign-off run and none of the project's checks ran on this floorplan. It
+stands in `signoff/pending` as a project row.
+
+**Previous floorplan.** The top was signed off on the 144.0 x 172.8 um
+partition: `SIGNOFF PASS` on cpe_top_final_7 (commit dc43944) with
+cpe_chain_final_4 (commit efc2db7); figures in the second table below. A
+rebuild of that commit (f0e6e1a) from an empty build folder with `make
+signoff` did not reproduce it: the partition came out different, and the
+top's ECO left -69.7 ps and stopped in its threshold-voltage step (run
+clean_build_1). Those passes stand for their databases only.
+
+Figures of the current floorplan (partition, cpe_chain_final_5):
+
+| target (the specification's) | limit | measured | run |
+|---|---|---|---|
+| sign-off, cpe_chain | SIGNOFF PASS | PASS | cpe_chain_final_5 |
+| setup and hold, cpe_chain, both modes | met at SS, TT, FF | setup +6.3 ps (SS), hold +4.5 ps (FF, own report) | cpe_chain_final_5 |
+| partition utilization and aspect, final (`scripts/outline.tcl`) | 54% (+/- 3), 1.2 | 55.92%, 1.2009 | cpe_chain_final_5 |
+| partition utilization, placed (CI floorplan check) | 54% (+/- 3) | 51.9% | cpe_chain_final_5 |
+| static drop inside the partition, with the RAM powers | 1% | 0.73% (VDD), 0.56% (VSS) | cpe_chain_final_5 |
+| clock slew, cpe_chain | 60 ps at TT | 48.0 ps | cpe_chain_final_5 |
+| hold buffers, cpe_chain (own report) | under 10% of cell area | 7,994, 5.8% | cpe_chain_final_5 |
+| SLVT, cpe_chain (own report) | at most 25% of cells (flat) | 19.1% | cpe_chain_final_5 |
+| sign-off, cpe_top | SIGNOFF PASS | not run on this floorplan | cpe_top_final_8 |
+
+Figures of the previous floorplan (cpe_top_final_7 with cpe_chain_final_4;
+function and bench figures do not depend on the floorplan):
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
 | throughput, tones per chain per cycle | at least 0.99 | 0.9987 | bench `workload` |
 | bench runs | all pass | 7 of 7, 20 s | `make bench` |
 | mutants caught, cpe_top | 26 of 30, control 14 of 20 | 30 of 30, 18 of 20 | `signoff --only mutants` |
-| mutants caught, cpe_chain | 26 of 30, control 14 of 20 | 28 of 30, 19 of 20 | cpe_chain_final_4 |
+| mutants caught, cpe_chain | 26 of 30, control 14 of 20 | 28 of 30, 19 of 20 | cpe_chain_final_5 |
 | coverage, lines and branches | 90% | 99.7% and 99.3% | cpe_chain_final_4 |
-| sign-off, cpe_chain | SIGNOFF PASS | PASS, 27 checks | cpe_chain_final_4 |
 | sign-off, cpe_top | SIGNOFF PASS | PASS, 29 checks | cpe_top_final_7 |
-| setup and hold, cpe_chain, both modes | met at SS, TT, FF | setup +9.2 ps (SS), hold +4.3 ps (FF) | cpe_chain_final_4 |
 | setup and hold, cpe_top, both modes | met at SS, TT, FF | setup +4.0 ps (SS), hold +17.3 ps (FF) | cpe_top_final_7 |
-| static drop inside the partition, with the RAM powers | 1% | 0.61% (VDD), 0.50% (VSS) | cpe_chain_final_4 |
 | static drop in the top, partitions counted | 2% | 1.16% (VDD), 1.40% (VSS) | cpe_top_final_7 |
-| clock slew | 60 ps at TT | 40.5 ps (cpe_chain), 28.6 ps (cpe_top) | cpe_chain_final_4, cpe_top_final_7 |
-| partition clock at SS (own report) | flops within 25 ps, RAMs about 40 ps early (plan) | flops 308.9 to 369.6 ps (useful skew on product gates), RAM pins 26 to 44 ps early | cpe_chain_final_4 |
-| hold buffers, cpe_chain | under 10% of cell area | 7,693, 5.6% | cpe_chain_final_4 |
+| clock slew, cpe_top | 60 ps at TT | 28.6 ps | cpe_top_final_7 |
 | hold buffers, cpe_top (own report) | under 10% of cell area | 2,790, 4.5% | cpe_top_final_7 |
 | flat setup and hold, both modes (`make check-flat-timing`) | met at SS and FF | setup +4.0 ps (func SS), hold +4.4 ps (FF), +15.6 ps (SS) | cpe_top_final_7 with cpe_chain_final_4 |
-| flat clock insertion (`make check-clock-tree`) | 600 ps | 543.1 ps (SS), 335.8 ps (FF) | cpe_top_final_7 with cpe_chain_final_4 |
+| flat clock insertion (`make check-clock-tree`) | 600 ps | 543.1 ps (SS), 335.8 ps (FF) | same |
 | flat clock skew | 100 ps | 90.1 ps (SS), 60.7 ps (FF) | same |
-| hold buffers, flat (`make check-hold-buffers`) | under 10% of cell area | 5.51% (top 4.46%, partition 5.63%) | same |
-| SLVT share, flat (`make check-vt-mix`) | at most 25% of cells | 14.22% (top 18.79%, partition 13.66%) | same |
-| partition utilization and aspect, final (`make check-outline`) | 54%, 1.2 | 58.74% (fail, 54 +/- 3 allowed), 1.1999 | cpe_chain_final_4 |
-| channels (`make check-outline`) | at most 12 um | 10 um between pairs, 1.1 um to the spine cells | cpe_top_final_7 |
-| static drop shared, per rail (`make check-ir-shared`) | 3% | 1.90% worst (VSS at u_chain2) | cpe_top_final_7 with cpe_chain_final_4 |
+| hold buffers, flat (`make check-hold-buffers`) | under 10% of cell area | 5.51% | same |
+| SLVT share, flat (`make check-vt-mix`) | at most 25% of cells | 14.22% | same |
+| partition utilization, final (`make check-outline`) | 54% (+/- 3) | 58.74% (fail) | cpe_chain_final_4 |
+| channels (`make check-outline`) | at most 12 um | 10 um between pairs | cpe_top_final_7 |
+| static drop shared, per rail (`make check-ir-shared`) | 3% | 1.90% worst | cpe_top_final_7 with cpe_chain_final_4 |
 | top clock at SS (sign-off `clocks`) | port skew 50 ps | latency 463.2 ps, skew 75.8 ps, port skew 18.1 ps | cpe_top_final_7 |
 | scan shift, every chain (`make check-scan`) | all chains shift | 8 of 8 (partition), 9 of 9 (top) | same |
 | four-state simulation after reset (`make check-xprop`) | no unknown control output | pass | RTL |
 
-Still open, besides the partition's utilization:
+Open:
 
-- `make signoff` has not rebuilt both levels from an empty build folder in
-  one run; CI's early runs and every stage named above were rebuilt by
-  `make` from committed files as their inputs changed.
-- The partition's ECO (`chain_eco.tcl`) and the top's (`top_eco.tcl`) share
-  their opening and routing steps as copies, not as common procedures; the
-  partition's is an input of its signed-off ECO stage and was left as it is.
-- Each rerouted top ECO round lost about 20 ps on the paths that its repair
-  had just closed; the last picoseconds came from per-flop useful-skew pads
-  and a threshold-voltage step that reroutes nothing (record
-  cpe_top_final_7). Setup at SS is met by 4.0 ps.
+- The top on the current floorplan: the ECO's rerouting of every data wire
+  has twice left one net far off (a 250 um detour on `cr_rsp_data[57]` in
+  clean_build_1, a useful-skew pad at 864 ps in cpe_top_final_8); neither
+  cause in the router was traced.
+- The partition's scan-out arcs (587 ps from `clk` to `scan_out[1]` at SS,
+  a 100 um wire from the chain's last flop) leave the top's path to the
+  north end of the spine short. The partition ECO's repair against a tighter
+  scan-out delay read the port-buffered nets optimistically and changed
+  nothing; a second partition ECO round on its own extraction, as the top
+  runs, has not been written.
+- `make signoff` has not yet produced a signed-off top from an empty build
+  folder (clean_build_1 failed at the previous floorplan; the partition of
+  the current one was built from empty and signed off).
 - The top's LEF and Liberty views are written (`make -C flow top-abstract`)
   but have not been read back into a level above.
 
