@@ -48,8 +48,14 @@ The first round routed without a violation, but the extraction of its
 result gave the useful-skew pad ``top_skew_clock_pad_36`` a cell delay of
 864 ps. Every pad stands within 5 um of its flop (this one 1.7 um), and the
 pad is fed from the leaf net of ``clkbuf_leaf_87``, 36 um away, which the
-round rerouted as a net of a new cell; a broken or detoured route of that
-leaf net, not the placement, is the likely fault. It was not confirmed. The second
+round rerouted as a net of a new cell. The extraction of the first round
+(``5_5_eco.spef``) has no ``*D_NET`` for that leaf net
+(``clkbuf_leaf_87_top_clk_spine_clk``), while the pad's own new clock net
+has one: the round took the leaf net's wire out and the router did not
+route it again, so the pad's input is left open. Why the router passed over
+it was not traced; a check that every net with two or more pins has wires
+after the ECO's detailed routing, as the threshold-voltage step already
+makes, would have stopped the round there. The second
 round was stopped, since its repair would have worked against that clock.
 The cause in the routed net was not traced. ``scan_out[1]`` stood at -8.5 ps
 after the first round's repair, before its reroute.
