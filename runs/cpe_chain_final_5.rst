@@ -68,6 +68,26 @@ compared, had passed the other 26 on the same database):
    slew/func/TT 48.006 ps (at most 60); port_skew/func/SS/clk 0.015298 ns (at most 0.05)
    power 57.738 mW (workload, TT); cells 58093 (at most 84000), buffers and ties aside
 
+Project checks
+--------------
+
+``make -k check-outline check-scan CHECKS_DIR=build/checks/final5`` read
+the layout that this sign-off run wrote. The partition's halves passed; the
+top's halves failed, since no top layout exists on this floorplan (both
+targets exit with an error):
+
+.. code-block:: text
+
+   outline: cpe_chain core 148.392 x 178.200 um, 77976 cells, taps and macros
+   outline: utilisation 55.92%, target 54 +/- 3 points
+   outline: aspect (height / width) 1.2009, target 1.2 +/- 0.05
+   outline: PASS
+   scan_shift: PASS, 8 chains of cpe_chain shift 1151 cycles as stitched
+   scan_shift: FAIL cannot read build/signoff/cpe_top/layout/final.v: No such file or directory
+
+The flat timing, clock, hold-buffer, Vt and shared-drop checks need the top
+and did not run.
+
 .. image:: cpe_chain_final_5.png
 
 The picture is the merged GDS of the third ECO run, routing layers M2 to

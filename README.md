@@ -46,7 +46,8 @@ Figures of the current floorplan (partition, cpe_chain_final_5):
 |---|---|---|---|
 | sign-off, cpe_chain | SIGNOFF PASS | PASS | cpe_chain_final_5 |
 | setup and hold, cpe_chain, both modes | met at SS, TT, FF | setup +6.3 ps (SS), hold +4.5 ps (FF, own report) | cpe_chain_final_5 |
-| partition utilization and aspect, final (`scripts/outline.tcl`) | 54% (+/- 3), 1.2 | 55.92%, 1.2009 | cpe_chain_final_5 |
+| partition utilization and aspect, final (`make check-outline`, partition half) | 54% (+/- 3), 1.2 | 55.92%, 1.2009 | cpe_chain_final_5 |
+| scan shift, partition (`make check-scan`, partition half) | all chains shift | 8 of 8 | cpe_chain_final_5 |
 | partition utilization, placed (CI floorplan check) | 54% (+/- 3) | 51.9% | cpe_chain_final_5 |
 | static drop inside the partition, with the RAM powers | 1% | 0.73% (VDD), 0.56% (VSS) | cpe_chain_final_5 |
 | clock slew, cpe_chain | 60 ps at TT | 48.0 ps | cpe_chain_final_5 |
