@@ -47,20 +47,16 @@ Attempt 2 (partition from its third ECO run, spine targets 322 and 312 ps)
 The first round routed without a violation, but the extraction of its
 result gave the useful-skew pad ``top_skew_clock_pad_36`` a cell delay of
 864 ps. Every pad stands within 5 um of its flop (this one 1.7 um), and the
-pad is fed from the leaf net of ``clkbuf_leaf_87``, 36 um away, which the
-round rerouted as a net of a new cell. The extraction of the first round
-(``5_5_eco.spef``) has no ``*D_NET`` for that leaf net
-(``clkbuf_leaf_87_top_clk_spine_clk``), while the pad's own new clock net
-has one: the round took the leaf net's wire out and the router did not
-route it again, so the pad's input is left open. Why the router passed over
-it was not traced; a check that every net with two or more pins has wires
-after the ECO's detailed routing, as the threshold-voltage step already
-makes, would have stopped the round there. The second
-round was stopped, since its repair would have worked against that clock.
-The cause in the routed net was not traced. ``scan_out[1]`` stood at -8.5 ps
-after the first round's repair, before its reroute.
+pad is fed from the leaf net ``clknet_leaf_87_top_clk_spine_clk``, 36 um
+away, which the round rerouted as a net of a new cell. The database holds
+wires for that net (every net with two or more pins has wires), but the
+extraction of the first round (``5_5_eco.spef``) names it in its name map
+and gives it no ``*D_NET``. Why, and how that yields 864 ps, was not traced.
+The second round was stopped, since its repair would have worked against
+that clock. ``scan_out[1]`` stood at -8.5 ps after the first round's repair,
+before its reroute.
 
 Open after this run: the partition's scan-out arc (a second partition ECO
 round on extracted parasitics), and the top ECO's rerouting, which left one
-net 250 um long in the clean rebuild (clean_build_1) and one clock net at
-864 ps here.
+net 250 um long in the clean rebuild (clean_build_1) and one clock leaf net
+without parasitics here.

@@ -86,10 +86,9 @@ Open:
 
 - The top on the current floorplan: the ECO's rerouting of every data wire
   has twice left one net far off (a 250 um detour on `cr_rsp_data[57]` in
-  clean_build_1; in cpe_top_final_8 a clock leaf net that the round took
-  up again was left without wires, which put a useful-skew pad at 864 ps).
-  The router's cause was traced in neither case, and the ECO does not yet
-  check that every net has wires after its detailed routing.
+  clean_build_1; in cpe_top_final_8 a useful-skew pad read 864 ps, fed by
+  a clock leaf net that the round rerouted and that the extraction gave no
+  parasitics). The cause was traced in neither case.
 - The partition's scan-out arcs (587 ps from `clk` to `scan_out[1]` at SS,
   a 100 um wire from the chain's last flop) leave the top's path to the
   north end of the spine short. The partition ECO's repair against a tighter
