@@ -34,11 +34,11 @@ stands in `signoff/pending` as a project row.
 
 **Previous floorplan.** The top was signed off on the 144.0 x 172.8 um
 partition: `SIGNOFF PASS` on cpe_top_final_7 (commit dc43944) with
-cpe_chain_final_4 (commit efc2db7); figures in the second table below. A
-rebuild of that commit (f0e6e1a) from an empty build folder with `make
-signoff` did not reproduce it: the partition came out different, and the
-top's ECO left -69.7 ps and stopped in its threshold-voltage step (run
-clean_build_1). Those passes stand for their databases only.
+cpe_chain_final_4 (commit efc2db7); figures in the second table below.
+`make signoff` from an empty build folder on commit f0e6e1a, the last of
+that floorplan, did not reproduce them: the partition came out different,
+and the top's ECO left -69.7 ps and stopped in its threshold-voltage step
+(run clean_build_1). Those passes stand for their databases only.
 
 Figures of the current floorplan (partition, cpe_chain_final_5):
 
