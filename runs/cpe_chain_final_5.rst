@@ -49,7 +49,13 @@ The three ECO runs
    longer fit them, the repair read ``scan_out[1]`` at +23.2 ps against
    780 ps and changed nothing on it, and the final database reads the path
    as before (605.4 ps at the pin). A second ECO round on the extracted
-   first round, as the top runs, is the fix that follows; it has not run.
+   first round, as the top runs, is the fix that follows; it has not been
+   written. A scratch session on the final database and its extraction (not
+   a flow stage) read the scan outputs against 780 ps at -78.1 ps
+   (``scan_out[1]``), -77.2, -55.7, -28.1 and -12.8 ps, and its setup repair
+   stopped at once with RSZ-0074 (no tree from the global routes for the
+   port-buffer net ``chain_port_buffer_8_net``): such a round needs its
+   own global routes for the nets that the first round added.
 
 Sign-off
 --------
