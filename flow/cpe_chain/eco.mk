@@ -22,7 +22,8 @@ export CHAIN_ECO_RAM_AHEAD_MAX = 45
 # (about 360 um), which the partition's own 400 ps output budget does not
 # count. On the 148.4 x 178.2 um core the last flop of chain 1 lay 100 um from
 # its pin, 605 ps from the clock pin at SS, and the top missed setup on
-# scan_out[1] by 42 ps at global route. The ECO's setup repair therefore
-# works on the scan outputs against 780 ps of outside delay; the SDC's own
-# budget is read again before the database is written.
+# scan_out[1] by 42 ps at global route. Stitching now ends every chain on the
+# scan flop nearest its pin (scan_stitch.tcl), and the ECO's setup repair
+# still works on the scan outputs against 780 ps of outside delay; the SDC's
+# own budget is read again before the database is written.
 export CHAIN_ECO_SCAN_OUT_DELAY = 780

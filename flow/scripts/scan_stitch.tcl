@@ -2,8 +2,13 @@
 #
 # In cpe_chain the scan flops are cut into SCAN_CHAINS bands by height, one
 # chain each. A chain leaves its scan_in pin on the inner edge, runs west
-# through the lower half of its band and comes back east through the upper
-# half to its scan_out pin.
+# through the lower half of its band, comes back east through the upper
+# half, and ends on the scan flop nearest its scan_out pin, which is set
+# aside before the bands are cut. The scan pins sit at the south end of the
+# inner edge: ended at its band's east end instead, chain 1 had its last
+# flop 100 um from its pin, and 605 ps from the clock pin to scan_out[1] at
+# SS (cpe_chain_final_5), which held the top's spine clock 55 ps after the
+# partitions' flops for that output's budget.
 #
 # In cpe_top, chain 8 holds the hclk flops. Chains 0 to 7 each run through a
 # band of the spine's clk flops and then through chain i of u_chain0 to
@@ -128,6 +133,32 @@ proc banded_order {flops pins} {
   return $result
 }
 
+# Takes out of flops, for each pin in turn, the flop nearest to it.
+# Returns {pin flop ...} and the flops left.
+proc nearest_flops {flops pins} {
+  set located [lmap flop $flops {list $flop {*}[center $flop]}]
+  set chosen {}
+  foreach pin $pins {
+    lassign [port_location $pin] px py
+    set best -1
+    set best_distance 0
+    set index 0
+    foreach item $located {
+      set distance [expr {abs([lindex $item 1] - $px) + abs([lindex $item 2] - $py)}]
+      if {$best < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    dict set chosen $pin [lindex $located $best 0]
+    set located [lreplace $located $best $best]
+    puts [format "scan_stitch: %s ends on %s, %.1f um from its pin" $pin [[dict get $chosen $pin] getName] \
+      [ord::dbu_to_microns $best_distance]]
+  }
+  return [list $chosen [lmap item $located {lindex $item 0}]]
+}
+
 # Stitches flops from source net, returns the net of the last QN.
 proc stitch {flops source} {
   set net $source
@@ -170,12 +201,15 @@ proc record {chain elements} {
 if {[llength $partitions] == 0} {
   # cpe_chain
   set pins {}
+  set out_pins {}
   for {set chain 0} {$chain < $chains} {incr chain} {
     lappend pins scan_in\[$chain\]
+    lappend out_pins scan_out\[$chain\]
   }
-  set order [banded_order $scan_flops $pins]
+  lassign [nearest_flops $scan_flops $out_pins] tails banded
+  set order [banded_order $banded $pins]
   for {set chain 0} {$chain < $chains} {incr chain} {
-    set flops [dict get $order scan_in\[$chain\]]
+    set flops [concat [dict get $order scan_in\[$chain\]] [list [dict get $tails scan_out\[$chain\]]]]
     set last [stitch $flops [scan_in_net scan_in\[$chain\]]]
     drive_scan_out scan_out\[$chain\] $last
     record $chain [concat scan_in\[$chain\] [lmap flop $flops {$flop getName}] scan_out\[$chain\]]
