@@ -33,7 +33,7 @@ TOP_PLACE_INPUTS = $(addprefix flow/scripts/,scan_stitch.tcl place_repair.tcl)
 TOP_CLOCK_INPUTS = flow/cpe_top/backend.mk constraints/cpe_top.sdc \
                    $(addprefix flow/scripts/,top_cts.tcl top_post_cts.tcl top_clock_report.tcl top_clock_pads.tcl)
 TOP_ECO_INPUTS = flow/cpe_top/eco.mk $(addprefix flow/scripts/,top_extract.tcl top_eco.tcl eco_common.tcl top_clock_report.tcl top_clock_pads.tcl)
-TOP_VT_INPUTS = $(addprefix flow/scripts/,top_extract.tcl top_eco_vt.tcl top_pdn_trim.tcl)
+TOP_VT_INPUTS = $(addprefix flow/scripts/,top_extract.tcl top_eco_vt.tcl)
 TOP_FINAL_INPUTS = flow/scripts/top_final_report.tcl
 
 $(eval $(call stamp,top-front,$(TOP_FRONT_INPUTS)))
@@ -103,8 +103,7 @@ $(TOP_RESULTS)/5_7_eco.odb: $(TOP_RESULTS)/5_route.odb $(STAMPS)/top-eco
 	  $(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_7_eco
 
 # The last step swaps threshold voltages only, on the second round's
-# extraction, takes out the supply vias that stand off their strap, and
-# writes the database that the flow's final step takes up.
+# extraction, and writes the database that the flow's final step takes up.
 $(TOP_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/5_7_eco.odb $(STAMPS)/top-vt
 	ODB_FILE=$< SPEF_FILE=$(TOP_OBJECTS)/5_7_eco.spef \
 	  $(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/scripts/top_extract.tcl RUN_LOG_NAME_STEM=5_8_extract

@@ -10,14 +10,15 @@
 # hence 20% of margin on slew and capacitance.
 # Spine flops after the partition pins at SS, routed: see TOP_PARTITION_LATENCY
 # in backend.mk. On the 148.4 x 178.2 um partition the routed top put them
-# 339.4 ps after the pins (cpe_top final 8). At a target of 312 the round
-# took a pad off (320 ps), and scan_out[1], whose partition arc is 587 ps,
-# went from +11.0 ps to -8.5 ps after the round's repair; the lockup latch
-# after chain 1's first partition (+17.3 ps) loses the same 20 ps. As
-# routed, the flat clock of both levels read 574 ps of insertion and
-# 81.7 ps of skew at SS (58.7 ps at FF), inside 600 and 100, so the target
-# is where routing put them.
-export TOP_ECO_SPINE_OFFSET = 340
+# 339.4 ps after the pins (cpe_top final 8). A target of 340 was kept for
+# scan_out[1], whose partition arc was 587 ps, while its chain ended 100 um
+# from its pin; with the spine 347.3 ps after the pins (final 12) the flat
+# clock of both levels read 100.5 ps of skew at SS, the spine's flops
+# arriving 30 ps after the partitions' (565.9 against 535.8 ps mean), and
+# flat timing missed at SS. In that layout the partitions' flops stood
+# 317 ps after their pins flat. Every partition chain now ends beside its
+# pin, so the target is 316: the spine's flops land with the partitions'.
+export TOP_ECO_SPINE_OFFSET = 316
 export TOP_ECO_SETUP_MARGIN = 20
 export TOP_ECO_SLEW_MARGIN = 20
 # Hold: flat timing of final 5 read the partitions' correlator outputs into

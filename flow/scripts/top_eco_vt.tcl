@@ -14,9 +14,8 @@
 #                    router, which took the detailed wires of 287 nets away.
 #   VT_PHASE=apply   reads VT_INPUT again, makes the listed swaps in the
 #                    database alone, checks that no cell moved or changed
-#                    its footprint, takes out the supply vias that stand off
-#                    their strap (top_pdn_trim.tcl), checks that every net
-#                    keeps its wires, and writes VT_OUTPUT.
+#                    its footprint, checks that every net keeps its wires,
+#                    and writes VT_OUTPUT.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 read_db $::env(VT_INPUT)
@@ -52,14 +51,10 @@ if {$::env(VT_PHASE) eq "choose"} {
   # steps of one root pad, about 21 ps at SS. Here the root pads, from the
   # spine root back towards the centre, take the slower R flavour one at a
   # time while the spine stands more than a picosecond short of
-  # spine_offset. The output budgets count from the spine registers' mean
-  # arrival, and scan_out[1], whose partition arc is 587 ps, ended final 11
-  # at -3.6 ps with the spine 341.8 ps after the pins, hence 348 ps. That
-  # is 9 ps later than the routed top's 339.4 ps, where the flat clock of
-  # both levels read 574.0 ps of insertion and 81.7 ps of skew at SS,
-  # inside 600 and 100. (A setting here rather than in eco.mk, so that a
-  # change to it reruns this step alone.)
-  set spine_offset 348
+  # spine_offset, the rounds' TOP_ECO_SPINE_OFFSET (eco.mk), where the
+  # spine's flops land with the partitions' in flat timing. (A setting here
+  # rather than in eco.mk, so that a change to it reruns this step alone.)
+  set spine_offset 316
   source $::env(FLOW_SCRIPTS)/top_clock_report.tcl
   source $::env(FLOW_SCRIPTS)/top_clock_pads.tcl
   set partition_pins [get_pins {u_chain0/clk u_chain1/clk u_chain2/clk u_chain3/clk}]
@@ -159,8 +154,6 @@ if {$::env(VT_PHASE) eq "choose"} {
     incr swaps
   }
   close $stream
-  source $::env(FLOW_SCRIPTS)/top_pdn_trim.tcl
-  top_pdn_trim
   set unrouted 0
   foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"

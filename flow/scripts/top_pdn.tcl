@@ -23,8 +23,16 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # M8 every 7.2 um puts several straps under every bump. M8 and M9 straps
 # are 1.9 um wide, under the deck's 2 um maximum, and stand at least 1 um
 # apart, the deck's spacing for edges over 1 um long.
+# The core grid's M7 straps stop in the margins around the partitions. At
+# an M8 offset of 4.0 um the VDD M8 strap along the north partitions' north
+# edge overlapped those stubs by 19 nm, and pdngen still put a V7 array there,
+# 13 nm of it off the strap: V7.AUX.1 at sign-off (cpe_top final 9), and 56
+# such arrays in the grid. At 4.6 um the strap overlaps the stubs by 0.62 um.
+# Counted after pdngen on final 12's floorplan, no V7 or V8 cut stood off
+# its straps at offsets of 4.3, 4.5, 4.6 and 4.7 um (56 at 4.0, 8 at 3.4);
+# from 4.5 on, the VSS strap at the die's north edge is cut to 0.47 um.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.9 -spacing 1.2 -pitch 7.2 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 1.9 -spacing 1.2 -pitch 7.2 -offset 4.6
 
 # M9 under the bumps
 # Each rail has a bump every 40 um, VDD and VSS 20 um apart in x. One M9
