@@ -115,6 +115,62 @@ proc chain_tap_groups {root_net ram_buffers {leaves 0}} {
   return $taps
 }
 
+# Gives the flops that a tree buffer drives beside other tree buffers a
+# buffer of their own, of the same cell, at their mean location. Left on
+# the shared buffer, they make its input their tap, and pads for them delay
+# every leaf below it: in one tree a flop 60 um from its level-2 buffer
+# drew a pad there that put that buffer's three leaves on the west edge
+# 44 ps after the flops' mean (ungated spread 57.6 ps against 28.1 ps in
+# the layout before). Returns the number of buffers added.
+proc chain_split_mixed_buffers {} {
+  set block [ord::get_db_block]
+  set added 0
+  foreach inst [$block getInsts] {
+    if {![chain_is_buffer $inst] || ![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set flops {}
+    set buffers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[string match SDF* [[$load getMaster] getName]] || [string match DFF* [[$load getMaster] getName]]} {
+        lappend flops $iterm
+      } elseif {[chain_is_buffer $load] && [[$load findITerm Y] getNet] ne "NULL"} {
+        incr buffers
+      }
+    }
+    if {![llength $flops] || !$buffers} {
+      continue
+    }
+    set name chain_clock_split_[incr added]
+    set split [odb::dbInst_create $block [$inst getMaster] $name]
+    set split_net [odb::dbNet_create $block ${name}_clk]
+    $split_net setSigType CLOCK
+    [$split findITerm A] connect $net
+    [$split findITerm Y] connect $split_net
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $flops {
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      $iterm disconnect
+      $iterm connect $split_net
+    }
+    $split setLocation [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}]
+    $split setPlacementStatus PLACED
+    puts "chain_clock_balance: [llength $flops] flops of [$inst getName] moved to $name"
+  }
+  return $added
+}
+
 proc chain_group_mean {sinks} {
   set sum 0.0
   foreach sink $sinks {

@@ -82,6 +82,10 @@ proc chain_pad {groups target ram_buffers ram_target pad_master pad_step} {
   estimate_parasitics -placement
 }
 chain_pad $groups $target $ram_buffers $ram_target $pad_master $pad_step
+# Then leaf by leaf, once no tree buffer drives flops beside other buffers
+puts "chain_post_cts: [chain_split_mixed_buffers] tree buffers split"
+detailed_placement
+estimate_parasitics -placement
 chain_pad [chain_tap_groups $root_net $ram_buffers 1] $target $ram_buffers $ram_target $pad_master $pad_step
 puts "chain_post_cts: $::chain_pad_count pads added"
 chain_clock_report
