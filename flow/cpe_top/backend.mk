@@ -12,8 +12,10 @@
 # partition's own. Routed, the spine came out 13 ps closer to the pins than
 # the placement estimate, hence 300 then. The 148.4 x 178.2 um core's views
 # carry 292.4 ps, 22.5 ps later, so both targets move by 22 ps: 322 here and
-# 312 routed. The ECO trims what remains with pads at the spine root
-# (TOP_ECO_SPINE_OFFSET). The SDC
+# 312 routed. With every chain ending beside its scan_out pin and the tree
+# buffers' own flops split off (cpe_chain_final_6), the views carry
+# 280.3 ps, 12 ps less, so 310 here. The ECO trims what remains with pads
+# at the spine root (TOP_ECO_SPINE_OFFSET). The SDC
 # is read again after the tree, so it is passed under a name that the flow
 # does not clear between stages.
 export TOP_SDC_FILE = $(SDC_FILE)
@@ -26,7 +28,7 @@ export TOP_TRUNK_CELL = BUFx12f_ASAP7_75t_L
 export TOP_TRUNK_STEP = 62
 export TOP_CENTRE_CELL = BUFx16f_ASAP7_75t_L
 export TOP_BRANCH_CELL = BUFx12f_ASAP7_75t_L
-export TOP_PARTITION_LATENCY = 322
+export TOP_PARTITION_LATENCY = 310
 export TOP_CLOCK_PAD_CELL = BUFx2_ASAP7_75t_L
 export TOP_CLOCK_PAD_DELAY = 21
 export TOP_CLOCK_TARGET_QUANTILE = 1.0

@@ -16,9 +16,11 @@
 # clock of both levels read 100.5 ps of skew at SS, the spine's flops
 # arriving 30 ps after the partitions' (565.9 against 535.8 ps mean), and
 # flat timing missed at SS. In that layout the partitions' flops stood
-# 317 ps after their pins flat. Every partition chain now ends beside its
-# pin, so the target is 316: the spine's flops land with the partitions'.
-export TOP_ECO_SPINE_OFFSET = 316
+# 317 ps after their pins flat, 25 ps after the 292.4 ps of their views
+# (the views carry no derate). Every partition chain now ends beside its
+# pin, and the views of cpe_chain_final_6 carry 280.3 ps, so the target is
+# 306: the spine's flops land with the partitions'.
+export TOP_ECO_SPINE_OFFSET = 306
 export TOP_ECO_SETUP_MARGIN = 20
 export TOP_ECO_SLEW_MARGIN = 20
 # Hold: flat timing of final 5 read the partitions' correlator outputs into

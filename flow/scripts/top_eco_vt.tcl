@@ -54,7 +54,7 @@ if {$::env(VT_PHASE) eq "choose"} {
   # spine_offset, the rounds' TOP_ECO_SPINE_OFFSET (eco.mk), where the
   # spine's flops land with the partitions' in flat timing. (A setting here
   # rather than in eco.mk, so that a change to it reruns this step alone.)
-  set spine_offset 316
+  set spine_offset 306
   source $::env(FLOW_SCRIPTS)/top_clock_report.tcl
   source $::env(FLOW_SCRIPTS)/top_clock_pads.tcl
   set partition_pins [get_pins {u_chain0/clk u_chain1/clk u_chain2/clk u_chain3/clk}]
