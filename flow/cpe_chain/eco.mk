@@ -10,6 +10,8 @@
 # under 90 ps at SS. A cap of 15 ps (run cpe_chain_eco_4) left one product
 # gate unpadded and 6 ps short of setup.
 export CHAIN_ECO_SETUP_MARGIN = 8
+# Slew and capacitance are repaired 10% below their limits first.
+export CHAIN_ECO_SLEW_MARGIN = 10
 export CHAIN_ECO_HOLD_MARGIN = 8
 export CHAIN_ECO_PORT_BUFFER = BUFx4_ASAP7_75t_L
 export CHAIN_ECO_SKEW_BELOW = 5
