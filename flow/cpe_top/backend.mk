@@ -13,8 +13,8 @@
 # the placement estimate, hence 300 then. The 148.4 x 178.2 um core's views
 # carry 292.4 ps, 22.5 ps later, so both targets move by 22 ps: 322 here and
 # 312 routed. With every chain ending beside its scan_out pin and the tree
-# buffers' own flops split off (cpe_chain_final_6), the views carry
-# 280.3 ps, 12 ps less, so 310 here. The ECO trims what remains with pads
+# buffers' own flops split off (cpe_chain_final_7), the views carry
+# 280.5 ps, 12 ps less, so 310 here. The ECO trims what remains with pads
 # at the spine root (TOP_ECO_SPINE_OFFSET). The SDC
 # is read again after the tree, so it is passed under a name that the flow
 # does not clear between stages.

@@ -18,7 +18,7 @@
 # flat timing missed at SS. In that layout the partitions' flops stood
 # 317 ps after their pins flat, 25 ps after the 292.4 ps of their views
 # (the views carry no derate). Every partition chain now ends beside its
-# pin, and the views of cpe_chain_final_6 carry 280.3 ps, so the target is
+# pin, and the views of cpe_chain_final_7 carry 280.5 ps, so the target is
 # 306: the spine's flops land with the partitions'.
 export TOP_ECO_SPINE_OFFSET = 306
 export TOP_ECO_SETUP_MARGIN = 20
