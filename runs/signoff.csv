@@ -4,18 +4,18 @@ cpe_chain,bench_tones_per_cycle,0.9987
 cpe_chain,bench_window_loads,1
 cpe_chain,bench_window_requests,0
 cpe_chain,bench_window_tones,4
-cpe_chain,cell_area_um2,10128.2
+cpe_chain,cell_area_um2,10065.6
 cpe_chain,core_area_um2,26443.5
 cpe_chain,die_area_um2,27153.6
 cpe_chain,excepted_endpoints,0
 cpe_chain,exceptions,2
-cpe_chain,hold_slack_ns,0.004545
+cpe_chain,hold_slack_ns,0.004663
 cpe_chain,period_ns,1
-cpe_chain,power_mw,57.7377
-cpe_chain,setup_slack_ns,0.006329
+cpe_chain,power_mw,56.704
+cpe_chain,setup_slack_ns,0.006509
 cpe_chain,synth_cells,61279
 cpe_chain,timed_endpoints,37508
-cpe_chain,wire_length_um,328921
+cpe_chain,wire_length_um,327539
 cpe_top,bench_cycles,39955
 cpe_top,bench_tones_per_cycle,0.9987
 cpe_top,bench_window_loads,1
