@@ -5,7 +5,7 @@ Integration notes
 It takes the four receive chains' tones from the FFT buffer, removes each
 panel's common phase, and sends two combined layers to the demapper. Inside
 are four hardened ``cpe_chain`` partitions and a vertical spine of top-level
-logic. The block is 341.1 x 380.7 um (run cpe_top_final_12), has one main clock at 1.0 GHz, one
+logic. The block is 341.1 x 380.7 um (run cpe_top_final_13), has one main clock at 1.0 GHz, one
 fabric clock for its AHB-Lite registers, and a single supply. Its ports and
 registers are defined in the Interface document.
 
@@ -130,7 +130,7 @@ bounded at 1.0 ns inside the block.
 Floorplan and surroundings
 --------------------------
 
-The block is 341.1 x 380.7 um (run cpe_top_final_12). The spine runs north to south through its middle, with panel A's
+The block is 341.1 x 380.7 um (run cpe_top_final_13). The spine runs north to south through its middle, with panel A's
 chains north and panel B's south.
 
 =====================  ========================================================

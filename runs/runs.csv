@@ -30,3 +30,4 @@ cpe_top_final_12,2026-12-26,cpe_top,final (SIGNOFF PASS),6.5,0.0,11.0,0,0,4585.6
 clean_build_2,2026-12-26,both,make signoff (both SIGNOFF PASS in the clone; flat checks fail),6.5,,11.0,,,4585.6,36632,3bc6cd8
 cpe_chain_final_6,2026-12-26,cpe_chain,final (SIGNOFF FAIL: electrical),5.8,0.0,4.3,0,0,10065,,4b16416
 cpe_chain_final_7,2026-12-26,cpe_chain,final (SIGNOFF PASS),6.5,0.0,4.7,0,0,10065.6,74461,bc459ab
+cpe_top_final_13,2026-12-26,cpe_top,final (SIGNOFF PASS; flat checks pass),4.6,0.0,7.7,0,0,4600.4,36704,19a6c98

@@ -21,16 +21,16 @@ cpe_top,bench_tones_per_cycle,0.9987
 cpe_top,bench_window_loads,1
 cpe_top,bench_window_requests,0
 cpe_top,bench_window_tones,4
-cpe_top,cell_area_um2,4585.57
+cpe_top,cell_area_um2,4600.38
 cpe_top,core_area_um2,128289
 cpe_top,die_area_um2,129865
 cpe_top,excepted_endpoints,524
 cpe_top,exceptions,10
-cpe_top,hold_slack_ns,0.011001
+cpe_top,hold_slack_ns,0.007707
 cpe_top,max_delays_ns,1
 cpe_top,period_ns,1
-cpe_top,power_mw,240.732
-cpe_top,setup_slack_ns,0.006508
+cpe_top,power_mw,236.619
+cpe_top,setup_slack_ns,0.004554
 cpe_top,synth_cells,28371
 cpe_top,timed_endpoints,14969
-cpe_top,wire_length_um,249135
+cpe_top,wire_length_um,249788

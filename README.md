@@ -10,64 +10,63 @@ in a coupled second-order loop, adds the four chains' partials into two layers
 and carries the AHB-Lite, weight-load and covariance-readback ports. It is
 built in ASAP7 for 1.0 GHz.
 
-![cpe_top final 12, merged GDS](runs/cpe_top_final_12.png)
+![cpe_top final 13, merged GDS](runs/cpe_top_final_13.png)
 
 ## Status
 
 The RTL of both levels is complete at full size and frozen at commit
 d1a0706 (see the Specification, RTL freeze).
 
-**Partition, current floorplan: signed off.** The partition core is now
-148.4 x 178.2 um (it was 144.0 x 172.8 um), so that the final layout meets
-the specification's 54% utilization: 55.92% final, 51.9% placed. The
-partition was built from an empty build folder by `make` on commit 3d05834,
-and `signoff run signoff/cpe_chain.toml` ended in `SIGNOFF PASS` on run
-cpe_chain_final_5 (commit 15483e7 for the run, the same flow files), in
-both modes at SS, TT and FF.
+**Partition, current floorplan: signed off.** The partition core is
+148.4 x 178.2 um, so that the final layout meets the specification's 54%
+utilization (55.69% final). Each scan chain now ends on the scan flop
+nearest its `scan_out` pin (23 um), which shortened the partition's arc
+from `clk` to `scan_out[1]` from 605 to 452 ps at SS. `signoff run
+signoff/cpe_chain.toml` ended in `SIGNOFF PASS cpe_chain: 27 passed`, lock
+included, on run cpe_chain_final_7 (checkout at commit 19a6c98, flow files
+of bc459ab), in both modes at SS, TT and FF.
 
 **Top, current floorplan (341.1 x 380.7 um die): signed off.** `signoff run
-signoff/cpe_top.toml` ended in `SIGNOFF PASS cpe_top: 29 passed` on run
-cpe_top_final_12 (flow files of commit 3bc6cd8, run from commit a5bde85),
-lock included, in both modes at SS, TT and FF, with the partition of
-cpe_chain_final_5. Both levels of the current floorplan are therefore
-signed off. Two of the project's own checks miss on these layouts: flat
-timing at SS (func and shift) and flat clock skew at SS (see Open). The top's ECO now
-routes the whole design globally afresh in each round, which ended the
-detours of earlier runs (cpe_top_final_8, clean_build_1).
+signoff/cpe_top.toml` ended in `SIGNOFF PASS cpe_top: 29 passed`, lock
+included, on run cpe_top_final_13 (commit f23dabe; flow files of 19a6c98),
+in both modes at SS, TT and FF, with the partition of cpe_chain_final_7.
+The spine's clock now stands with the partitions' flops (311 ps after the
+partition pins, against 347 ps in cpe_top_final_12), and every project
+check passes on these layouts, the flat timing and flat clock-skew checks
+included, which missed on cpe_top_final_12.
 
-**Previous floorplan.** The top was signed off on the 144.0 x 172.8 um
-partition: `SIGNOFF PASS` on cpe_top_final_7 (commit dc43944) with
-cpe_chain_final_4 (commit efc2db7); figures in the second table below.
+**Earlier layouts.** cpe_top_final_12 with cpe_chain_final_5 (this
+floorplan) and cpe_top_final_7 with cpe_chain_final_4 (the 144.0 x
+172.8 um partition) were signed off too; their records stay in `runs/`.
 `make signoff` from an empty build folder on commit f0e6e1a, the last of
-that floorplan, did not reproduce them: the partition came out different,
-and the top's ECO left -69.7 ps and stopped in its threshold-voltage step
-(run clean_build_1). Those passes stand for their databases only.
+the earlier floorplan, did not reproduce cpe_top_final_7 (run
+clean_build_1); on commit 3bc6cd8 it rebuilt cpe_chain_final_5 and
+cpe_top_final_12 bit for bit (run clean_build_2).
 
-Figures of the current floorplan (cpe_chain_final_5 and cpe_top_final_12):
+Figures of the current layouts (cpe_chain_final_7 and cpe_top_final_13):
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
-| sign-off, cpe_chain | SIGNOFF PASS | PASS | cpe_chain_final_5 |
-| setup and hold, cpe_chain, both modes | met at SS, TT, FF | setup +6.3 ps (SS), hold +4.5 ps (FF, own report) | cpe_chain_final_5 |
-| partition utilization and aspect, final (`make check-outline`, partition half) | 54% (+/- 3), 1.2 | 55.92%, 1.2009 | cpe_chain_final_5 |
-| scan shift, partition (`make check-scan`, partition half) | all chains shift | 8 of 8 | cpe_chain_final_5 |
-| partition utilization, placed (CI floorplan check) | 54% (+/- 3) | 51.9% | cpe_chain_final_5 |
-| static drop inside the partition, with the RAM powers | 1% | 0.73% (VDD), 0.56% (VSS) | cpe_chain_final_5 |
-| clock slew, cpe_chain | 60 ps at TT | 48.0 ps | cpe_chain_final_5 |
-| hold buffers, cpe_chain (own report) | under 10% of cell area | 7,994, 5.8% | cpe_chain_final_5 |
-| SLVT, cpe_chain (own report) | at most 25% of cells (flat) | 19.1% | cpe_chain_final_5 |
-| sign-off, cpe_top | SIGNOFF PASS | PASS, 29 checks | cpe_top_final_12 |
-| setup and hold, cpe_top, both modes | met at SS, TT, FF | setup +6.5 ps (func SS), hold +11.0 ps (FF) | cpe_top_final_12 |
-| static drop in the top, partitions counted | 2% | 1.60% worst | cpe_top_final_12 |
-| top clock at SS (sign-off `clocks`) | port skew 50 ps | latency 528.2 ps, skew 78.7 ps, port skew 19.9 ps | cpe_top_final_12 |
-| clock slew, cpe_top | 60 ps at TT | 30.2 ps | cpe_top_final_12 |
-| hold buffers, flat (`make check-hold-buffers`) | under 10% of cell area | 5.66% (top 4.83%, 3,039 buffers) | cpe_top_final_12 with cpe_chain_final_5 |
-| SLVT share, flat (`make check-vt-mix`) | at most 25% of cells | 19.13% | same |
-| static drop shared, per rail (`make check-ir-shared`) | 3% | 2.31% worst | same |
-| channels (`make check-outline`) | at most 12 um | 9.976 um between pairs | cpe_top_final_12 |
-| flat setup and hold (`make check-flat-timing`) | met at SS and FF | **miss**: func SS setup -11.5 ps (scan_out[1]), hold -9.2 ps at SS (func and shift); FF passes | cpe_top_final_12 with cpe_chain_final_5 |
-| flat clock insertion and skew (`make check-clock-tree`) | 600 ps, 100 ps | SS 592.4 ps, **skew 100.5 ps (miss)**; FF 357.6 ps, 59.9 ps | same |
-| scan shift, top (`make check-scan`, top half) | all chains shift | 9 of 9 | cpe_top_final_12 |
+| sign-off, cpe_chain | SIGNOFF PASS | PASS, 27 checks | cpe_chain_final_7 |
+| setup and hold, cpe_chain, both modes | met at SS, TT, FF | setup +6.5 ps (SS), hold +4.7 ps (FF) | cpe_chain_final_7 |
+| partition utilization and aspect, final (`make check-outline`, partition half) | 54% (+/- 3), 1.2 | 55.69%, 1.2009 | cpe_chain_final_7 |
+| scan shift, partition (`make check-scan`, partition half) | all chains shift | 8 of 8 | cpe_chain_final_7 |
+| static drop inside the partition, with the RAM powers | 1% | 0.60% (VDD), 0.55% (VSS) | cpe_chain_final_7 |
+| clock slew, cpe_chain | 60 ps at TT | 43.6 ps | cpe_chain_final_7 |
+| hold buffers, cpe_chain (own report) | under 10% of cell area | 7,752, 5.6% | cpe_chain_final_7 |
+| SLVT, cpe_chain (own report) | at most 25% of cells (flat) | 19.1% | cpe_chain_final_7 |
+| sign-off, cpe_top | SIGNOFF PASS | PASS, 29 checks | cpe_top_final_13 |
+| setup and hold, cpe_top, both modes | met at SS, TT, FF | setup +4.6 ps (func SS), hold +7.7 ps (FF) | cpe_top_final_13 |
+| static drop in the top, partitions counted | 2% | 1.58% (VDD), 1.49% (VSS) | cpe_top_final_13 |
+| top clock at SS (sign-off `clocks`) | port skew 50 ps | latency 495.7 ps, skew 66.6 ps, port skew 13.0 ps | cpe_top_final_13 |
+| clock slew, cpe_top | 60 ps at TT | 33.2 ps | cpe_top_final_13 |
+| flat setup and hold, both modes (`make check-flat-timing`) | met at SS and FF | setup +4.6 ps (func SS), hold +14.6 ps (SS), +3.1 ps (FF) | cpe_top_final_13 with cpe_chain_final_7 |
+| flat clock insertion and skew (`make check-clock-tree`) | 600 ps, 100 ps | SS 572.2 ps, 93.1 ps; FF 356.5 ps, 65.6 ps | same |
+| hold buffers, flat (`make check-hold-buffers`) | under 10% of cell area | 5.50% (top 4.45%, 2,809 buffers) | same |
+| SLVT share, flat (`make check-vt-mix`) | at most 25% of cells | 19.06% | same |
+| static drop shared, per rail (`make check-ir-shared`) | 3% | 2.18% worst | same |
+| channels (`make check-outline`) | at most 12 um | 9.976 um between pairs | cpe_top_final_13 |
+| scan shift, top (`make check-scan`, top half) | all chains shift | 9 of 9 | cpe_top_final_13 |
 | four-state simulation after reset (`make check-xprop`) | no unknown control output | pass | RTL |
 
 Figures of the previous floorplan (cpe_top_final_7 with cpe_chain_final_4;
@@ -99,39 +98,28 @@ function and bench figures do not depend on the floorplan):
 
 Open:
 
-- Flat timing and flat clock skew at SS miss on cpe_top_final_12 (table
-  above; record cpe_top_final_12). Port budgets count from the mean arrival
-  of the registers that a timing run sees: over the spine's registers at
-  sign-off (525 to 528 ps), over both levels' registers flat (464.6 ps), so
-  the flat run gives `scan_out[1]` 60 ps less and the inputs' minimum delay
-  reaches spine registers up to 114 ps after its mean. The spine stands
-  347.3 ps after the partition pins, 55 ps after the partitions' mean flop
-  arrival, pulled late by `scan_out[1]`, whose partition arc is 587 ps (its
-  chain's last flop 100 um from the pin); that also puts the flat spread at
-  100.5 ps. A shorter partition scan-out arc would relieve all three; the
-  second partition ECO round or a chain that ends near its pin, which it
-  needs, is not written.
-- `make signoff` from an empty build folder: run clean_build_2 (a fresh
-  clone, started on commit 6ef43d2 and pulled forward to 3bc6cd8 as the top
-  changed; see its record) rebuilt the final databases of cpe_chain_final_5
-  and cpe_top_final_12 bit for bit, and both sign-off runs in the clone
-  passed (the lock check is not applicable there). The target fails as a
-  whole as long as the two checks above miss.
-- The top's supply grid: above the two north partitions the core grid's M7
-  straps overlap the VDD M8 strap by 19 nm, and pdngen places a V7 array
-  there that stands 13 nm off the strap (V7.AUX.1 in cpe_top_final_9). The
-  last database edit takes the 56 arrays out (`flow/scripts/top_pdn_trim.tcl`);
-  the cause, the M8 offset against the partitions' edges, waits for the
-  next floorplan run of the top.
+- `make signoff` from an empty build folder has not been run on the
+  current flow (commit f23dabe). Its stages ran one after another in this
+  checkout's build folder, each from the stage whose inputs had changed
+  (records cpe_chain_final_7 and cpe_top_final_13); the last empty-folder
+  run (clean_build_2) was of commit 3bc6cd8.
+- The flat clock skew at SS is 93.1 ps against 100, and it is the
+  partition's own: its latest flop against a RAM clock pin that the
+  partition's ECO holds up to 45 ps ahead of the flops. Flat hold at FF has
+  3.1 ps. Neither has much room for a change to the partition's tree.
 - Sign-off's deck ran on 273 of the top's 1365 windows; the others were not
   checked.
 - Each top ECO round reroutes every data wire, and its reroute moved the
-  worst paths by 25 to 55 ps (cpe_top_final_9 and 10); the last step closes
-  what is left with threshold-voltage swaps alone, and sizes that it would
-  have changed take the SL flavour of their own size instead.
-- The top's LEF and Liberty views are written (`make -C flow top-abstract`)
-  but have not been read back into a level above, nor rewritten from
-  cpe_top_final_12.
+  worst paths by 25 to 55 ps (cpe_top_final_9 and 10); the last step
+  closes what is left with threshold-voltage swaps alone, and sizes that it
+  would have changed take the SL flavour of their own size instead.
+- The top's hand-off views were written from cpe_top_final_13 (`make
+  views`). A scratch OpenROAD session read its LEF (341.104 x 380.72 um,
+  465 pins) and its three Liberty files without an error; the Liberty's
+  488 pin entries were not compared with the LEF's pins one by one, and no
+  level above has instantiated the views.
+- The supply-via lookup idiom repeats in `ci_checks.tcl` and
+  `broken_variants.tcl` (seven lines).
 
 The cell counts are about twice the customer's estimates: the design needs
 them (about 8,700 flops per chain, of which 3,328 are the PT-RS buffer and
