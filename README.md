@@ -99,10 +99,13 @@ function and bench figures do not depend on the floorplan):
 Open:
 
 - `make signoff` from an empty build folder has not been run on the
-  current flow (commit f23dabe). Its stages ran one after another in this
-  checkout's build folder, each from the stage whose inputs had changed
-  (records cpe_chain_final_7 and cpe_top_final_13); the last empty-folder
-  run (clean_build_2) was of commit 3bc6cd8.
+  current flow. Its stages ran one after another in this checkout's build
+  folder, each from the stage whose inputs had changed (records
+  cpe_chain_final_7 and cpe_top_final_13); `make signoff` then ran whole on
+  commit b74fcfa over that build folder, found every stage current, and
+  exited 0: both sign-off runs `SIGNOFF PASS` (27 and 29 checks), every
+  project check passed and every check failed on its broken input. The last
+  empty-folder run (clean_build_2) was of commit 3bc6cd8.
 - The flat clock skew at SS is 93.1 ps against 100, and it is the
   partition's own: its latest flop against a RAM clock pin that the
   partition's ECO holds up to 45 ps ahead of the flops. Flat hold at FF has
