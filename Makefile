@@ -9,6 +9,7 @@
 #   make signoff      every level rebuilt to GDS, signed off and checked
 
 include mk/checks.mk
+include mk/rebudget.mk
 
 SIGNOFF = signoff
 SIGNOFF_CORES = 8

@@ -54,27 +54,47 @@ if {!$abstract} {
 }
 
 # Port budgets
-# Every partition pin is registered right at the pin. The numbers are the
-# outside share of the clk period, valid in all four placements.
+# Every partition pin is registered right at the pin. Each figure is the
+# outside share of the period at one pin group, the same in all four
+# placements: the worst of the four instances in flat timing of both levels
+# on sign-off's extraction (cpe_top_final_13 with cpe_chain_final_7, read by
+# scripts/rebudget.tcl), with 40 ps added to the maxima at SS and 25 ps taken
+# off the minima at FF (specification, Partition ports). In the flow, with
+# scan_en free, the func figures stand and shift paths see the func period.
+# The scan inputs arrive half a period late from the lockup latches (527 ps
+# at FF in func), but their minimum stays at 275 ps, the lowest of the
+# maxima, because sign-off's port entries need one range that every group
+# narrows. That is still far more than hold at those pins needs.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-
-set rx_inputs [get_ports {rx_data[*] rx_valid}]
-set spine_inputs [get_ports {rst_n cfg_* ph_* wl_valid wl_addr[*] wl_data[*] cr_req_* scan_en scan_in[*]}]
-set spine_outputs [all_outputs]
-
-# In shift every port has the specification's 3 ns.
 set shift [expr {$mode eq "shift"}]
 
-# 650 ps before the top's rx port, 50 ps for its port buffer and 5 um of edge wire
-set_input_delay -max [expr {$shift ? 3000 : 700}] {*}$outside $rx_inputs
+#             pins                                   func max  min   shift max  min
+set input_budgets {
+  rx        {rx_data[*] rx_valid}                        750   -20        3100   -20
+  cfg       {cfg_*}                                      385    15         385    15
+  ph        {ph_*}                                       355    30         355    30
+  wl        {wl_valid wl_addr[*] wl_data[*]}             290    10         290    10
+  cr        {cr_req_*}                                   275    20         275    20
+  scan      {scan_en scan_in[*]}                         705   275        5205   275
+  reset     {rst_n}                                      540   155         540   155
+}
+set output_budgets {
+  corr      {corr_*}                                      65   -25          65   -25
+  part      {part_*}                                      65   -20          65   -20
+  wl        {wl_chan_free wl_weight_free}                 80     0          80     0
+  cr        {cr_rsp_* cr_swept}                          125   -15         125   -15
+  st        {st_drop}                                     90     0          90     0
+  scan      {scan_out[*]}                                730   -15        3230   -15
+}
 
-# 80 ps spine clock to output, 100 ps for 42 um of wire and a buffer, 50 ps north-south clock difference, 170 ps margin
-set_input_delay -max [expr {$shift ? 3000 : 400}] {*}$outside $spine_inputs
-
-# 100 ps for 42 um of wire and a buffer, 40 ps spine setup, 50 ps north-south clock difference, 210 ps margin
-set_output_delay -max [expr {$shift ? 3000 : 400}] {*}$outside $spine_outputs
-
-# Minimum delays
-set_input_delay -min 0 {*}$outside [concat $rx_inputs $spine_inputs]
-set_output_delay -min 0 {*}$outside $spine_outputs
+foreach {group pins func_max func_min shift_max shift_min} $input_budgets {
+  set ports [get_ports $pins]
+  set_input_delay -max [expr {$shift ? $shift_max : $func_max}] {*}$outside $ports
+  set_input_delay -min [expr {$shift ? $shift_min : $func_min}] {*}$outside $ports
+}
+foreach {group pins func_max func_min shift_max shift_min} $output_budgets {
+  set ports [get_ports $pins]
+  set_output_delay -max [expr {$shift ? $shift_max : $func_max}] {*}$outside $ports
+  set_output_delay -min [expr {$shift ? $shift_min : $func_min}] {*}$outside $ports
+}

@@ -603,25 +603,49 @@ Partition ports
 Every partition pin is registered at the pin, and the four branches give every
 placement the same clock arrival, so one set of budgets serves all four
 placements in both orientations. The partition SDC counts them from the mean
-arrival at the partition's registers, like the top. The first cut comes from
-the floorplan.
+arrival at the partition's registers, like the top.
 
-==============================  ===========  ================  =======================================
-pins                            SDC          left inside       outside share
-==============================  ===========  ================  =======================================
-``rx_`` inputs                  input 700    270 ps            650 ps before the top port, 50 ps for
-                                                               its buffer and the 5 um to the pin
-other inputs                    input 400    570 ps            spine clock to output 80, up to 42 um
-                                                               of wire with one buffer 100, clock
-                                                               arrival allowance 50, top's margin
-outputs                         output 400   570 ps            wire and buffer 100, spine setup 40,
-                                                               clock allowance 50, top's margin
-==============================  ===========  ================  =======================================
+The first cut came from the floorplan: 700 ps at the ``rx_`` inputs, 400 ps at
+every other input and output, 3 ns in ``shift``, and 0 for every minimum. The
+budgets were then rebudgeted once from flat timing of both levels on
+sign-off's extraction (cpe_top_final_13 with cpe_chain_final_7, run record
+partition_rebudget_1). For an input we read its latest arrival at SS and its
+earliest at FF against the partition's mean clock arrival. For an output we
+read how long before the capturing top register's required time it must
+leave the partition. The worst of the four instances sets each figure.
 
-Minimum delays are 0 in the first cut, and the partition repairs hold at its
-pins. The budgets are rebudgeted once from flat timing on extracted
-parasitics across both levels, and the same set then serves all four
-placements. The boundary paths and the new figures go into the run records.
+One margin covers what a top rebuild can move a boundary path. Between
+cpe_top_final_12 and cpe_top_final_13 the spine's flops moved 36 ps against
+the partition pins, so the margin is 40 ps at SS. The top's ECO used to
+move every path by rerouting every data wire (25 to 55 ps a round), which
+no margin at the pins should carry: it now routes only the nets that it
+changes. At FF the same move is smaller by the ratio of the partitions'
+clock arrival at the two corners (303.5 against 486.6 ps), which gives
+25 ps. Maxima are the SS figure plus 40 ps and minima the FF figure
+less 25 ps, rounded outwards to 5 ps.
+
+==========  =========  ========  ========  ==========  ==========  ======================================
+pin group   direction  func max  func min  shift max   shift min   top register or port at the far end
+==========  =========  ========  ========  ==========  ==========  ======================================
+``rx_``     input      750       -20       3100        -20         top ``rx`` ports (650 ps budget)
+``cfg_``    input      385       15        385         15          ``u_config_rx`` pair registers
+``ph_``     input      355       30        355         30          ``u_phase`` pair registers
+``wl_``     input      290       10        290         10          ``u_load`` fan-out registers
+``cr_``     input      275       20        275         20          ``u_readback`` fan-out registers
+``scan_``   input      705       275       5205        275         lockup latches, open while low
+``rst_n``   input      540       155       540         155         ``u_reset`` core reset register
+``corr_``   output     65        -25       65          -25         ``u_phase`` window registers
+``part_``   output     65        -20       65          -20         ``u_combiner`` input registers
+``wl_``     output     80        0         80          0           ``u_load`` free flags
+``cr_``     output     125       -15       125         -15         ``u_readback`` data registers
+``st_``     output     90        0         90          0           ``u_event_tx`` drop registers
+``scan_``   output     730       -15       3230        -15         lockup latches, top ``scan_out`` ports
+==========  =========  ========  ========  ==========  ==========  ======================================
+
+The scan inputs' minimum stays at 275 ps, below the 527 ps measured in
+``func``, because sign-off's port entries need one range that every group
+narrows. That is still far more than hold at those pins needs. The
+implementation flow leaves ``scan_en`` free and times the ``func`` figures.
 
 Resets
 ------

@@ -160,3 +160,16 @@ top-stage-report:
 # [power] section of signoff/cpe_top.toml
 top-bumps: $(TOP_RESULTS)/3_place.odb
 	ODB_FILE=$< BUMPS_FILE=$(BUILD_DIR)/cpe_top/bumps.toml $(OPENROAD) $(CURDIR)/scripts/top_bumps.tcl
+
+# Floorplan picture of the final top, drawn from both final databases: the
+# partitions and their RAMs, the top's cell density and the clock from clk
+# to the partitions and top_clk_spine
+.PHONY: top-floorplan-picture
+TOP_FLOORPLAN_PICTURE ?= $(BUILD_DIR)/cpe_top/floorplan.png
+TOP_FLOORPLAN_BOXES = $(basename $(TOP_FLOORPLAN_PICTURE)).boxes
+
+top-floorplan-picture:
+	mkdir -p $(dir $(TOP_FLOORPLAN_PICTURE))
+	ODB_FILE=$(TOP_RESULTS)/6_final.odb CHAIN_ODB_FILE=$(CHAIN_RESULTS)/6_final.odb BOX_FILE=$(TOP_FLOORPLAN_BOXES) \
+	  $(OPENROAD) $(CURDIR)/scripts/top_floorplan_picture.tcl
+	klayout -zz -r $(CURDIR)/scripts/top_floorplan_picture.py -rd boxes=$(TOP_FLOORPLAN_BOXES) -rd image=$(TOP_FLOORPLAN_PICTURE)

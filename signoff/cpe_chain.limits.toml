@@ -29,3 +29,9 @@ top_supply_layer = "M6"
 fakeram_256x64 = 3.0
 fakeram_256x128 = 5.0
 fakeram7_128x64 = 2.0
+
+# Partition outline: the content of the frozen RTL at the specification's
+# 54% utilization, with room down to about 52%
+[[goal]]
+figure = "die_area_um2"
+max = 28900

@@ -15,28 +15,170 @@ sdc = ["constraints/cpe_chain.sdc"]
 name = "shift"
 sdc = ["constraints/cpe_chain.sdc"]
 
-# Partition port budgets: the outside share of the period at each pin, the
-# same in all four placements (derived in the specification, Timing budgets)
-[[timing.port]]
-name = "rx*"
-modes = ["func"]
-input_ns = [0.0, 0.700]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5
+# Partition port budgets, as constraints/cpe_chain.sdc sets them: the outside
+# share of the period at each pin group, the same in all four placements
+# (specification, Partition ports). The first entry of each mode holds for
+# every port, and each group then tightens it to its own figures.
 
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.400]
-output_ns = [0.0, 0.400]
+input_ns = [0.275, 0.275]
+output_ns = [0.000, 0.065]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "rx*"
+modes = ["func"]
+input_ns = [-0.020, 0.750]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.015, 0.385]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "ph_*"
+modes = ["func"]
+input_ns = [0.030, 0.355]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "wl_*"
+modes = ["func"]
+input_ns = [0.010, 0.290]
+output_ns = [0.000, 0.080]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "cr_*"
+modes = ["func"]
+input_ns = [0.020, 0.275]
+output_ns = [-0.015, 0.125]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.275, 0.705]
+output_ns = [-0.015, 0.730]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.155, 0.540]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "corr_*"
+modes = ["func"]
+output_ns = [-0.025, 0.065]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "part_*"
+modes = ["func"]
+output_ns = [-0.020, 0.065]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "st_*"
+modes = ["func"]
+output_ns = [0.000, 0.090]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 3.0]
-output_ns = [0.0, 3.0]
+input_ns = [0.275, 0.275]
+output_ns = [0.000, 0.065]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "rx*"
+modes = ["shift"]
+input_ns = [-0.020, 3.100]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["shift"]
+input_ns = [0.015, 0.385]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "ph_*"
+modes = ["shift"]
+input_ns = [0.030, 0.355]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "wl_*"
+modes = ["shift"]
+input_ns = [0.010, 0.290]
+output_ns = [0.000, 0.080]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "cr_*"
+modes = ["shift"]
+input_ns = [0.020, 0.275]
+output_ns = [-0.015, 0.125]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.275, 5.205]
+output_ns = [-0.015, 3.230]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.155, 0.540]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "corr_*"
+modes = ["shift"]
+output_ns = [-0.025, 0.065]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "part_*"
+modes = ["shift"]
+output_ns = [-0.020, 0.065]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "st_*"
+modes = ["shift"]
+output_ns = [0.000, 0.090]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 

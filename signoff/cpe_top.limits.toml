@@ -90,3 +90,8 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_tones_per_cycle"
 min = 0.99
+
+# Top outline: four partition outlines, the spine and channels of at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 137500

@@ -99,18 +99,9 @@ puts "chain_eco: $::chain_pad_count clock pads added"
 # limits on the extracted parasitics: the placement estimates had left an
 # AND3x1 driving three clock-gate enables 90 um away, which sign-off read at
 # 349 ps against 320 at SS (cpe_chain_final_6, first sign-off run).
-# The scan outputs are repaired against the tighter outside delay of
-# CHAIN_ECO_SCAN_OUT_DELAY (see eco.mk), and the SDC is read again before
-# hold repair, so that hold and the database's SDC keep its own budgets.
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin $::env(CHAIN_ECO_SLEW_MARGIN) -cap_margin $::env(CHAIN_ECO_SLEW_MARGIN) -verbose
-set_output_delay -max $::env(CHAIN_ECO_SCAN_OUT_DELAY) {*}[at_mean_arrival clk] [get_ports scan_out*]
 repair_timing -setup -setup_margin $::env(CHAIN_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
-foreach port [get_ports scan_out*] {
-  puts [format "chain_eco: %s setup slack %.1f ps against %s ps outside" [get_full_name $port] \
-    [get_property $port slack_max] $::env(CHAIN_ECO_SCAN_OUT_DELAY)]
-}
-read_sdc $::eco_sdc
 repair_timing -hold -setup_margin 0 -hold_margin $::env(CHAIN_ECO_HOLD_MARGIN) -verbose
 
 # Legalization and routing
