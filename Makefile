@@ -5,8 +5,10 @@
 #   make ci           what CI runs on every landing
 #   make place        both levels through detailed placement
 #   make implement    both levels to GDS, the partition's views in between
-#   make views        hand-off views of both levels under build/*/views
-#   make signoff      every level rebuilt to GDS, signed off and checked
+#   make views        hand-off views of both levels under build/*/views, read
+#                     back against the sign-off run in build/signoff
+#   make signoff      every level rebuilt to GDS, signed off, checked, and its
+#                     views written and read back
 
 include mk/checks.mk
 include mk/rebudget.mk
@@ -56,15 +58,20 @@ implement:
 	$(MAKE) -C flow top-final
 
 views: implement
-	$(MAKE) -C flow chain-views top-views
+	$(MAKE) -C flow chain-views top-views SIGNOFF_OUT=$(abspath $(OUT))
 
-# Every level rebuilt, signed off and checked. Each step runs even when an
-# earlier one fails, and the target fails if any did.
+# Every level rebuilt, signed off and checked, then the hand-off views
+# written and read back against that sign-off, and the partition budgets
+# measured again on the new layouts. Each step runs even when an earlier
+# one fails, and the target fails if any did.
 signoff: implement
 	@status=0; \
 	$(SIGNOFF) run signoff/cpe_chain.toml -j $(SIGNOFF_CORES) --record || status=1; \
 	$(SIGNOFF) run signoff/cpe_top.toml -j $(SIGNOFF_CORES) --record || status=1; \
-	$(MAKE) -k checks checks-bad || status=1; \
+	$(MAKE) -k checks checks-bad rebudget-bad || status=1; \
+	$(MAKE) views || status=1; \
+	$(MAKE) -C flow views-check-bad SIGNOFF_OUT=$(abspath $(OUT)) || status=1; \
+	$(MAKE) rebudget || status=1; \
 	exit $$status
 
 clean:

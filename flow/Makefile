@@ -14,7 +14,9 @@
 #   make -C flow top-gp            cpe_top through global placement
 #   make -C flow top-place         cpe_top through detailed placement
 #   make -C flow top-cts ... top-final   cpe_top back end (top.mk)
-#   make -C flow top-views         the top's hand-off views under build/cpe_top/views
+#   make -C flow top-views         the top's hand-off views under build/cpe_top/views, then views-check
+#   make -C flow views-check       both levels' views read back, the top timed from them (SIGNOFF_OUT=folder)
+#   make -C flow views-check-bad   the read-back on a broken LEF, SDC and SPEF, which must fail
 #   make -C flow ci                cpe_chain through global placement and the CI gates
 #   make -C flow check-bad         the checks on broken inputs, which must fail
 #
@@ -186,15 +188,32 @@ $(CHAIN_FINAL_VIEWS): $(CHAIN_RESULTS)/6_final.gds $(STAMPS)/chain-view
 
 chain-abstract-final: $(CHAIN_FINAL_VIEWS)
 
-# Hand-off views of a level: GDS, netlist, SPEF and SDC, with the LEF and
-# the Liberty of each corner where they are written
-# $(1) level, $(2) its results folder
+# Hand-off views of a level: GDS, netlist, SPEF, the project SDC, and an
+# SDC for each mode and corner that stands alone, with the LEF and the
+# Liberty of each corner where they are written. The top's SDC is read with
+# the partition views that the top was built and signed off against.
+# $(1) level, $(2) its results folder, $(3) the partition's view folder (top only)
+VIEW_THREADS = 3
+VIEW_OPENROAD = openroad -no_init -no_splash -threads $(VIEW_THREADS) -exit
+VIEW_STA = sta -no_init -no_splash -threads $(VIEW_THREADS) -exit
+HANDOFF_MODES = func shift
+# kit corner:file suffix:partition view
+HANDOFF_CORNERS = SS:ss:slow TT:tt:typ FF:ff:fast
+
 define handoff
-	mkdir -p $(BUILD_DIR)/$(1)/views
+	mkdir -p $(BUILD_DIR)/$(1)/views $(BUILD_DIR)/$(1)/logs/handoff
 	cp $(2)/6_final.gds $(BUILD_DIR)/$(1)/views/$(1).gds
 	cp $(2)/6_final.spef $(BUILD_DIR)/$(1)/views/$(1).spef
 	cp $(PROJECT_DIR)/constraints/$(1).sdc $(BUILD_DIR)/$(1)/views/$(1).sdc
-	ODB_FILE=$(2)/6_final.odb NETLIST=$(BUILD_DIR)/$(1)/views/$(1).v $(OPENROAD) $(CURDIR)/scripts/write_netlist.tcl
+	ODB_FILE=$(2)/6_final.odb NETLIST=$(BUILD_DIR)/$(1)/views/$(1).v $(VIEW_OPENROAD) $(CURDIR)/scripts/write_netlist.tcl
+	for corner in $(HANDOFF_CORNERS); do for mode in $(HANDOFF_MODES); do \
+	  suffix=$$(echo $$corner | cut -d: -f2); log=$(BUILD_DIR)/$(1)/logs/handoff/$${mode}_$$suffix.log; \
+	  HANDOFF_DESIGN=$(1) HANDOFF_MODE=$$mode HANDOFF_CORNER=$${corner%%:*} \
+	    ODB_FILE=$(2)/6_final.odb SPEF_FILE=$(2)/6_final.spef SDC_FILE=$(PROJECT_DIR)/constraints/$(1).sdc \
+	    $(if $(3),PARTITION_LIB=$(3)/cpe_chain_$${corner##*:}.lib) HANDOFF_SDC=$(BUILD_DIR)/$(1)/views/$(1)_$${mode}_$$suffix.sdc \
+	    $(VIEW_OPENROAD) $(CURDIR)/scripts/handoff_sdc.tcl > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
+	  grep '^handoff_sdc: ' $$log; \
+	done; done
 endef
 
 chain-views: chain-abstract-final
@@ -204,9 +223,74 @@ chain-views: chain-abstract-final
 # cpe_top
 include top.mk
 
-top-views: top-abstract
-	$(call handoff,cpe_top,$(TOP_RESULTS))
+# The read-back needs both levels' views, so it runs at the end of the top's.
+top-views: top-abstract chain-views
+	$(call handoff,cpe_top,$(TOP_RESULTS),$(BUILD_DIR)/cpe_chain/abstract)
 	cp $(TOP_ABSTRACT)/cpe_top.lef $(TOP_ABSTRACT)/cpe_top_*.lib $(BUILD_DIR)/cpe_top/views/
+	$(MAKE) views-check
+
+# Read-back of the views
+# Each check is a fresh sta session with the kit's libraries and the views
+# only. The top is timed from its views and the partition's Liberty views
+# and compared with sign-off's worst slacks, which SIGNOFF_OUT points at.
+SIGNOFF_OUT ?= $(BUILD_DIR)/signoff
+VIEWS_CHECK_DIR = $(BUILD_DIR)/checks/views
+VIEWS_TOLERANCE_PS = 1
+READBACK_MODES = func shift
+READBACK_CORNERS = SS:ss:slow FF:ff:fast
+CHAIN_VIEWS = $(BUILD_DIR)/cpe_chain/views
+TOP_VIEWS = $(BUILD_DIR)/cpe_top/views
+
+# Runs a command into a log, shows its summary lines and keeps its status.
+# $(1) log, $(2) command
+define views_logged
+mkdir -p $(dir $(1)) && { $(2); } > $(1) 2>&1; status=$$?; grep -E '^[a-z_]+: |^Error' $(1); exit $$status
+endef
+
+# Runs a command that must fail with a message.
+# $(1) log, $(2) command, $(3) expected message (extended regular expression)
+define views_fails_with
+mkdir -p $(dir $(1)) && if { $(2); } > $(1) 2>&1; then echo "$@: the broken input passed"; exit 1; fi; \
+if ! grep -E -q '$(3)' $(1); then echo "$@: failed without the expected message"; tail -3 $(1); exit 1; fi; \
+echo "$@: failed as expected:"; grep -E -m2 '$(3)' $(1)
+endef
+
+# $(1) level, $(2) LEF, $(3) partition Liberty (top only)
+views_pins = VIEWS_CHECK=pins VIEWS_DESIGN=$(1) VIEWS_LEF=$(2) VIEWS_NETLIST=$(BUILD_DIR)/$(1)/views/$(1).v \
+  VIEWS_LIBERTY='$(foreach view,slow typ fast,$(BUILD_DIR)/$(1)/views/$(1)_$(view).lib)' $(if $(3),PARTITION_LIB=$(3)) \
+  $(VIEW_STA) $(PROJECT_DIR)/scripts/views_readback.tcl
+
+# $(1) mode, $(2) kit corner, $(3) partition view, $(4) SDC, $(5) SPEF if not the view
+views_timing = VIEWS_CHECK=timing VIEWS_DESIGN=cpe_top VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_SDC=$(4) \
+  VIEWS_NETLIST=$(TOP_VIEWS)/cpe_top.v VIEWS_SPEF=$(or $(5),$(TOP_VIEWS)/cpe_top.spef) PARTITION_LIB=$(CHAIN_VIEWS)/cpe_chain_$(3).lib \
+  SIGNOFF_REPORT=$(SIGNOFF_OUT)/cpe_top/report.json TOLERANCE_PS=$(VIEWS_TOLERANCE_PS) \
+  $(VIEW_STA) $(PROJECT_DIR)/scripts/views_readback.tcl
+
+.PHONY: views-check views-check-bad
+
+views-check:
+	@status=0; \
+	( $(call views_logged,$(VIEWS_CHECK_DIR)/pins_cpe_chain.log,$(call views_pins,cpe_chain,$(CHAIN_VIEWS)/cpe_chain.lef)) ) || status=1; \
+	( $(call views_logged,$(VIEWS_CHECK_DIR)/pins_cpe_top.log,$(call views_pins,cpe_top,$(TOP_VIEWS)/cpe_top.lef,$(CHAIN_VIEWS)/cpe_chain_slow.lib)) ) || status=1; \
+	for corner in $(READBACK_CORNERS); do for mode in $(READBACK_MODES); do \
+	  kit=$${corner%%:*}; suffix=$$(echo $$corner | cut -d: -f2); view=$${corner##*:}; \
+	  ( $(call views_logged,$(VIEWS_CHECK_DIR)/timing_$${mode}_$$suffix.log,$(call views_timing,$$mode,$$kit,$$view,$(TOP_VIEWS)/cpe_top_$${mode}_$$suffix.sdc)) ) || status=1; \
+	done; done; exit $$status
+
+# A LEF with one pin renamed, a func SDC at SS whose rx0_data[0] arrives
+# 100 ps later than its budget, more than that port's setup slack, and a
+# SPEF without its first net.
+VIEWS_BAD = $(VIEWS_CHECK_DIR)/bad
+views-check-bad:
+	@mkdir -p $(VIEWS_BAD)
+	@sed -e 's/^\(  PIN\|  END\) scan_out\[4\]$$/\1 scan_out_renamed[4]/' $(TOP_VIEWS)/cpe_top.lef > $(VIEWS_BAD)/cpe_top.lef
+	@test $$(grep -c 'scan_out_renamed\[4\]' $(VIEWS_BAD)/cpe_top.lef) -eq 2
+	@awk '/^set_input_delay .* -max .*\[get_ports \{rx0_data\[0\]\}\]$$/ { $$2 = sprintf("%.4f", $$2 + 100); changed++ } { print } \
+	  END { exit changed != 1 }' $(TOP_VIEWS)/cpe_top_func_ss.sdc > $(VIEWS_BAD)/cpe_top_func_ss.sdc
+	@$(call views_fails_with,$(VIEWS_BAD)/pins.log,$(call views_pins,cpe_top,$(VIEWS_BAD)/cpe_top.lef,$(CHAIN_VIEWS)/cpe_chain_slow.lib),FAIL cpe_top: scan_out\[4\] is a netlist port and no LEF signal pin)
+	@$(call views_fails_with,$(VIEWS_BAD)/timing.log,$(call views_timing,func,SS,slow,$(VIEWS_BAD)/cpe_top_func_ss.sdc),FAIL cpe_top func SS setup worst slack)
+	@awk '/^\*D_NET/ { block++ } block == 1 { if (/^\*END/) block++; next } { print }' $(TOP_VIEWS)/cpe_top.spef > $(VIEWS_BAD)/cpe_top.spef
+	@$(call views_fails_with,$(VIEWS_BAD)/spef.log,$(call views_timing,func,SS,slow,$(TOP_VIEWS)/cpe_top_func_ss.sdc,$(VIEWS_BAD)/cpe_top.spef),FAIL cpe_top: 1 drivers with loads have no parasitics)
 
 # Timing, size and a picture of build/LEVEL/STAGE.odb (placed or global_placed)
 STAGE ?= placed
