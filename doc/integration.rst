@@ -16,33 +16,54 @@ arrival and hold at RAM pins, and the RAMs' power.
 Deliverables
 ------------
 
-=============================  ===================  ===================  =================
-view                           levels               corners or modes     make target
-=============================  ===================  ===================  =================
-GDS                            ``cpe_chain``,       one                  ``make views``
+=============================  ===================  ===================  =======================
+view                           levels               corners or modes     file under ``views/``
+=============================  ===================  ===================  =======================
+GDS                            ``cpe_chain``,       one                  ``LEVEL.gds``
                                ``cpe_top``
                                (partitions merged)
-LEF abstract                   both                 one                  ``make views``
-Liberty                        both                 SS, TT, FF           ``make views``
-Verilog netlist, final         both                 one                  ``make views``
-SPEF                           both                 one extraction       ``make views``
-SDC                            both                 ``func``, ``shift``  ``make views``
-partition port budgets         ``cpe_chain``        ``func``, ``shift``  in its SDC
-flat timing and clock latency  flat                 SS, FF               ``make checks``
-sign-off reports               both                 every corner         ``make signoff``
-=============================  ===================  ===================  =================
+LEF abstract                   both                 one                  ``LEVEL.lef``
+Liberty                        both                 SS, TT, FF           ``LEVEL_slow.lib`` ...
+Verilog netlist, final         both                 one                  ``LEVEL.v``
+SPEF                           both                 one extraction       ``LEVEL.spef``
+SDC, standing alone            both                 each mode at SS,     ``LEVEL_func_ss.sdc``
+                                                    TT and FF            ...
+SDC of the project             both                 both modes           ``LEVEL.sdc``
+flat timing and clock latency  flat                 each mode at SS, FF  ``flat/``
+=============================  ===================  ===================  =======================
 
-``make views`` builds both levels to GDS and collects the views under
-``build/cpe_chain/views`` and ``build/cpe_top/views``. ASAP7 has one set
-of extraction rules, so one SPEF serves every corner. Each Liberty view is
-written in a session with only its own corner loaded, so that the fast view
-keeps the fast clock-to-output, and without the inputs' driving cells, so
-that no arc carries the clock port's driver: the partition's from its SDC
-without them, the top's from its func SDC with ``set_drive 0`` on every
-input. The top's Liberty view has not been read back into a higher level
-here. Whether the block is signed
-off, and the measured figures, are stated in the README and the run
-records.
+``make views`` builds both levels to GDS, collects the views under
+``build/cpe_chain/views`` and ``build/cpe_top/views``, and reads them back
+(below). ASAP7 has one set of extraction rules, so one SPEF serves every
+corner. Each Liberty view is written in a session with only its own corner
+loaded, so that the fast view keeps the fast clock-to-output, and without
+the inputs' driving cells, so that no arc carries the clock port's driver:
+the partition's from its SDC without them, the top's from its func SDC
+with ``set_drive 0`` on every input. The Liberty views list VDD and VSS as
+plain input pins rather than as supply pins. Whether the block is signed
+off, and the measured figures, are stated in the README and the run records.
+
+Reading the views back
+~~~~~~~~~~~~~~~~~~~~~~
+
+The last step of ``make views`` reads the views as an integrator would, in a
+fresh ``sta`` session for each check with only the kit's cell and RAM
+libraries and the views loaded (``scripts/views_readback.tcl``):
+
+* For each level it compares the LEF pins, the Liberty pins and the netlist
+  ports name by name. The top has 463 signal pins in all three. The LEF
+  adds VDD and VSS (465 pins), and the Liberty lists those two and 23 bus
+  entries beside their bits (488 entries).
+* It times the top from its netlist, its SPEF, the partition's Liberty
+  views and the standing-alone SDC, in both modes at SS and FF, and
+  compares the worst setup and hold slack with the sign-off run's. It fails
+  if they differ by more than 1 ps. On cpe_top_final_13 all eight agreed to
+  the picosecond.
+
+``make -C flow views-check-bad`` runs the same script on a LEF with one pin
+renamed, an SDC with one budget changed and a SPEF without one net, and
+passes only when each of them fails. The partition's own SDCs and the TT
+files are written but not timed back.
 
 Clocks and resets
 -----------------
@@ -73,6 +94,20 @@ therefore be clocked at the block's mean insertion, which the Liberty views
 carry as the clock-to-output and setup of each port. Minimum delays are 0.
 Each input is driven by a ``BUFx2_ASAP7_75t_R`` and each output loaded with
 5 fF.
+
+In the project's SDC the reference is a register clock pin near the mean
+(``-reference_pin``), found on the layout by sign-off's helper. The
+standing-alone SDC in the views writes that arrival as a number instead, in
+one file for each mode and corner, because it differs by corner (495.7 ps
+at SS, 371.3 ps at TT, 300.0 ps at FF on cpe_top_final_13, the mean of the
+registers). Under OCV derates a ``-max`` delay counts from the reference's
+late arrival and a ``-min`` delay from its early one, so each file adds the
+late arrival to every input's maximum, the early one to every minimum, and
+takes them from the outputs' delays. The head of each file gives the mean,
+the reference register and both arrivals. An integrator who times the
+block's own netlist reads the file of the corner in hand. One who places
+the block times it from its Liberty views, whose arcs give each port's setup
+and clock-to-output from the clock port.
 
 .. list-table::
    :header-rows: 1
@@ -126,6 +161,41 @@ within the sign-off's port-skew window of the mean. The ingress budget assumes
 the FFT buffer sits across the die, so 650 ps of the period are spent before
 the ``rx`` ports. ``rst_n`` and the crossings between ``clk`` and ``hclk`` are
 bounded at 1.0 ns inside the block.
+
+Partition budgets
+-----------------
+
+The four ``cpe_chain`` instances share one set of port budgets, which the
+partition's SDC holds and its sign-off settings repeat. They were read once
+from flat timing of both levels on sign-off's extraction (cpe_top_final_13
+with cpe_chain_final_7, run record partition_rebudget_1): the worst outside
+share of the four instances at each pin group, plus 40 ps at SS for the
+maxima and less 25 ps at FF for the minima. The derivation is in the
+Specification, section Partition ports.
+
+==========  =========  =============  =============  ================  ==============
+pin group   direction  func, SS max   func, FF min   ``func`` budget   ``shift``
+                       measured (ps)  measured (ps)  max / min         max / min
+==========  =========  =============  =============  ================  ==============
+``rx_``     input      707.7          8.0            750 / -20         3100 / -20
+``cfg_``    input      340.8          43.2           385 / 15          385 / 15
+``ph_``     input      312.1          59.0           355 / 30          355 / 30
+``wl_``     input      249.7          39.3           290 / 10          290 / 10
+``cr_``     input      234.4          45.8           275 / 20          275 / 20
+``scan_``   input      661.1          526.8          705 / 275         5205 / 275
+``rst_n``   input      496.6          181.4          540 / 155         540 / 155
+``corr_``   output     21.9           4.9            65 / -25          65 / -25
+``part_``   output     24.6           8.5            65 / -20          65 / -20
+``wl_``     output     39.6           27.0           80 / 0            80 / 0
+``cr_``     output     80.9           11.0           125 / -15         125 / -15
+``st_``     output     49.9           29.6           90 / 0            90 / 0
+``scan_``   output     690.0          12.0           730 / -15         3230 / -15
+==========  =========  =============  =============  ================  ==============
+
+The ``shift`` figures differ only where the period enters: the ``rx``
+ports' own 3 ns budget, the lockup latches, which open half a period late,
+and the top's ``scan_out`` ports. ``make rebudget`` reads the same figures
+from any pair of final layouts, and the release run does so on its own.
 
 Floorplan and surroundings
 --------------------------
