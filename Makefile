@@ -68,10 +68,9 @@ signoff: implement
 	@status=0; \
 	$(SIGNOFF) run signoff/cpe_chain.toml -j $(SIGNOFF_CORES) --record || status=1; \
 	$(SIGNOFF) run signoff/cpe_top.toml -j $(SIGNOFF_CORES) --record || status=1; \
-	$(MAKE) -k checks checks-bad rebudget-bad || status=1; \
-	$(MAKE) views || status=1; \
+	$(MAKE) -k -j3 checks checks-bad rebudget-bad || status=1; \
+	$(MAKE) -k -j2 views rebudget || status=1; \
 	$(MAKE) -C flow views-check-bad SIGNOFF_OUT=$(abspath $(OUT)) || status=1; \
-	$(MAKE) rebudget || status=1; \
 	exit $$status
 
 clean:

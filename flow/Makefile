@@ -241,19 +241,7 @@ READBACK_CORNERS = SS:ss:slow FF:ff:fast
 CHAIN_VIEWS = $(BUILD_DIR)/cpe_chain/views
 TOP_VIEWS = $(BUILD_DIR)/cpe_top/views
 
-# Runs a command into a log, shows its summary lines and keeps its status.
-# $(1) log, $(2) command
-define views_logged
-mkdir -p $(dir $(1)) && { $(2); } > $(1) 2>&1; status=$$?; grep -E '^[a-z_]+: |^Error' $(1); exit $$status
-endef
-
-# Runs a command that must fail with a message.
-# $(1) log, $(2) command, $(3) expected message (extended regular expression)
-define views_fails_with
-mkdir -p $(dir $(1)) && if { $(2); } > $(1) 2>&1; then echo "$@: the broken input passed"; exit 1; fi; \
-if ! grep -E -q '$(3)' $(1); then echo "$@: failed without the expected message"; tail -3 $(1); exit 1; fi; \
-echo "$@: failed as expected:"; grep -E -m2 '$(3)' $(1)
-endef
+include $(PROJECT_DIR)/mk/logging.mk
 
 # $(1) level, $(2) LEF, $(3) partition Liberty (top only)
 views_pins = VIEWS_CHECK=pins VIEWS_DESIGN=$(1) VIEWS_LEF=$(2) VIEWS_NETLIST=$(BUILD_DIR)/$(1)/views/$(1).v \
@@ -270,11 +258,11 @@ views_timing = VIEWS_CHECK=timing VIEWS_DESIGN=cpe_top VIEWS_MODE=$(1) VIEWS_COR
 
 views-check:
 	@status=0; \
-	( $(call views_logged,$(VIEWS_CHECK_DIR)/pins_cpe_chain.log,$(call views_pins,cpe_chain,$(CHAIN_VIEWS)/cpe_chain.lef)) ) || status=1; \
-	( $(call views_logged,$(VIEWS_CHECK_DIR)/pins_cpe_top.log,$(call views_pins,cpe_top,$(TOP_VIEWS)/cpe_top.lef,$(CHAIN_VIEWS)/cpe_chain_slow.lib)) ) || status=1; \
+	( $(call logged,$(VIEWS_CHECK_DIR)/pins_cpe_chain.log,$(call views_pins,cpe_chain,$(CHAIN_VIEWS)/cpe_chain.lef)) ) || status=1; \
+	( $(call logged,$(VIEWS_CHECK_DIR)/pins_cpe_top.log,$(call views_pins,cpe_top,$(TOP_VIEWS)/cpe_top.lef,$(CHAIN_VIEWS)/cpe_chain_slow.lib)) ) || status=1; \
 	for corner in $(READBACK_CORNERS); do for mode in $(READBACK_MODES); do \
 	  kit=$${corner%%:*}; suffix=$$(echo $$corner | cut -d: -f2); view=$${corner##*:}; \
-	  ( $(call views_logged,$(VIEWS_CHECK_DIR)/timing_$${mode}_$$suffix.log,$(call views_timing,$$mode,$$kit,$$view,$(TOP_VIEWS)/cpe_top_$${mode}_$$suffix.sdc)) ) || status=1; \
+	  ( $(call logged,$(VIEWS_CHECK_DIR)/timing_$${mode}_$$suffix.log,$(call views_timing,$$mode,$$kit,$$view,$(TOP_VIEWS)/cpe_top_$${mode}_$$suffix.sdc)) ) || status=1; \
 	done; done; exit $$status
 
 # A LEF with one pin renamed, a func SDC at SS whose rx0_data[0] arrives
@@ -287,10 +275,10 @@ views-check-bad:
 	@test $$(grep -c 'scan_out_renamed\[4\]' $(VIEWS_BAD)/cpe_top.lef) -eq 2
 	@awk '/^set_input_delay .* -max .*\[get_ports \{rx0_data\[0\]\}\]$$/ { $$2 = sprintf("%.4f", $$2 + 100); changed++ } { print } \
 	  END { exit changed != 1 }' $(TOP_VIEWS)/cpe_top_func_ss.sdc > $(VIEWS_BAD)/cpe_top_func_ss.sdc
-	@$(call views_fails_with,$(VIEWS_BAD)/pins.log,$(call views_pins,cpe_top,$(VIEWS_BAD)/cpe_top.lef,$(CHAIN_VIEWS)/cpe_chain_slow.lib),FAIL cpe_top: scan_out\[4\] is a netlist port and no LEF signal pin)
-	@$(call views_fails_with,$(VIEWS_BAD)/timing.log,$(call views_timing,func,SS,slow,$(VIEWS_BAD)/cpe_top_func_ss.sdc),FAIL cpe_top func SS setup worst slack)
+	@$(call fails_with,$(VIEWS_BAD)/pins.log,$(call views_pins,cpe_top,$(VIEWS_BAD)/cpe_top.lef,$(CHAIN_VIEWS)/cpe_chain_slow.lib),FAIL cpe_top: scan_out\[4\] is a netlist port and no LEF signal pin)
+	@$(call fails_with,$(VIEWS_BAD)/timing.log,$(call views_timing,func,SS,slow,$(VIEWS_BAD)/cpe_top_func_ss.sdc),FAIL cpe_top func SS setup worst slack)
 	@awk '/^\*D_NET/ { block++ } block == 1 { if (/^\*END/) block++; next } { print }' $(TOP_VIEWS)/cpe_top.spef > $(VIEWS_BAD)/cpe_top.spef
-	@$(call views_fails_with,$(VIEWS_BAD)/spef.log,$(call views_timing,func,SS,slow,$(TOP_VIEWS)/cpe_top_func_ss.sdc,$(VIEWS_BAD)/cpe_top.spef),FAIL cpe_top: 1 drivers with loads have no parasitics)
+	@$(call fails_with,$(VIEWS_BAD)/spef.log,$(call views_timing,func,SS,slow,$(TOP_VIEWS)/cpe_top_func_ss.sdc,$(VIEWS_BAD)/cpe_top.spef),FAIL cpe_top: 1 drivers with loads have no parasitics)
 
 # Timing, size and a picture of build/LEVEL/STAGE.odb (placed or global_placed)
 STAGE ?= placed
@@ -326,6 +314,7 @@ BAD_LOG = $(BUILD_DIR)/cpe_chain/logs/asap7/cpe_chain/base
 check-bad:
 	mkdir -p $(BAD_DIR)/cpe_chain
 	cp common.mk $(BAD_DIR)/common.mk
+	cp cpe_chain/backend.mk cpe_chain/eco.mk $(BAD_DIR)/cpe_chain/
 	ODB_FILE=$(BUILD_DIR)/cpe_chain/global_placed.odb BAD_DIR=$(BAD_DIR) $(OPENROAD) $(CURDIR)/scripts/broken_variants.tcl
 	sed 's/^export MAX_ROUTING_LAYER = M6/export MAX_ROUTING_LAYER = M7/' cpe_chain/config.mk > $(BAD_DIR)/cpe_chain/config.mk
 	if LEVEL=cpe_chain ODB_FILE=$(BAD_DIR)/rotated_ram.odb CONFIG=$(BAD_DIR)/cpe_chain/config.mk CHAINS=$(CHAIN_RESULTS)/scan_chains.tsv \

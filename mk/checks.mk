@@ -5,6 +5,7 @@
 #
 #   make checks        every check, after a sign-off run of both levels
 #   make checks-bad    every check on its broken input
+#   make flat-reports  the flat timing, clock and power reports, copied into FLAT_VIEWS
 
 CHECKS_DIR ?= build/checks
 SIGNOFF_OUT ?= build/signoff
@@ -29,30 +30,18 @@ CHECK_THREADS = 3
 CHECK_OPENROAD = openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit
 CHECK_STA = sta -no_init -no_splash -threads $(CHECK_THREADS) -exit
 
-# Runs a command into a log, shows its own summary lines and keeps its status.
-# $(1) log, $(2) command
-define logged
-mkdir -p $(dir $(1)) && { $(2); } > $(1) 2>&1; status=$$?; grep -E '^[a-z_]+: |^Error|^Traceback' $(1); exit $$status
-endef
-
-# Runs a command that must fail with a message.
-# $(1) log, $(2) command, $(3) expected message (extended regular expression)
-define fails_with
-mkdir -p $(dir $(1)) && if { $(2); } > $(1) 2>&1; then echo "$@: the broken input passed"; exit 1; fi; \
-if ! grep -E -q '$(3)' $(1); then echo "$@: failed without the expected message"; tail -3 $(1); exit 1; fi; \
-echo "$@: failed as expected:"; grep -E -m2 '$(3)' $(1)
-endef
+include $(dir $(lastword $(MAKEFILE_LIST)))logging.mk
 
 .PHONY: checks checks-bad
-.PHONY: check-flat-timing check-flat-timing-bad check-clock-tree check-clock-tree-bad
+.PHONY: check-flat-timing check-flat-timing-bad check-clock-tree check-clock-tree-bad flat-reports flat-reports-bad
 .PHONY: check-hold-buffers check-hold-buffers-bad check-vt-mix check-vt-mix-bad
 .PHONY: check-outline check-outline-bad check-ir-shared check-ir-shared-bad
 .PHONY: check-xprop check-xprop-bad check-scan check-scan-bad
 
-checks: check-flat-timing check-clock-tree check-hold-buffers check-vt-mix check-outline check-ir-shared \
+checks: check-flat-timing check-clock-tree flat-reports check-hold-buffers check-vt-mix check-outline check-ir-shared \
         check-xprop check-scan
 
-checks-bad: check-flat-timing-bad check-clock-tree-bad check-hold-buffers-bad check-vt-mix-bad check-outline-bad \
+checks-bad: check-flat-timing-bad check-clock-tree-bad flat-reports-bad check-hold-buffers-bad check-vt-mix-bad check-outline-bad \
             check-ir-shared-bad check-xprop-bad check-scan-bad
 
 # Flat timing and clock tree
@@ -91,6 +80,66 @@ check-flat-timing-bad:
 check-clock-tree-bad:
 	@$(call fails_with,$(CHECKS_DIR)/bad/clock_tree.log,$(call flat_environment,func,SS,$(CHECKS_DIR)/bad/clock) \
 	  CLOCK_NAME=clk INSERTION_LIMIT_PS=$(INSERTION_LIMIT_PS) SKEW_LIMIT_PS=0 $(CHECK_STA) scripts/clock_tree_flat.tcl,flat_clock: FAIL SS .*skew [0-9.]+ ps over 0)
+
+# Flat hand-off reports
+# Timing of each mode and corner, clk latency at each corner (written by
+# the func sessions) and the power that sign-off found. Each file ends with
+# a closing line, and none is copied into the views unless every one is whole.
+FLAT_VIEWS ?= build/cpe_top/views/flat
+FLAT_REPORTS ?= $(CHECKS_DIR)/flat/reports
+FLAT_PATH_COUNT = 5
+FLAT_REPORT_FILES = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),timing_$(mode)_$(corner).rpt)) \
+  $(foreach corner,$(FLAT_CORNERS),clock_$(corner).rpt) power.rpt
+FLAT_INPUTS = $(TOP_NETLIST) $(CHAIN_NETLIST) $(foreach corner,$(FLAT_CORNERS),$(TOP_OUT)/parasitics/$(corner).spef \
+  $(CHAIN_OUT)/parasitics/$(corner).spef) $(foreach level,$(TOP_OUT) $(CHAIN_OUT),$(level)/power/instances.tsv $(level)/report.json)
+
+# $(1) the partition's sign-off output, $(2) report
+flat_power = python3 scripts/flat_report_power.py --top $(TOP_OUT) --partition $(1) --partition-name $(PARTITION) \
+  --limits signoff/$(PARTITION).limits.toml --instances $(PARTITION_INSTANCES) --out $(2)
+
+# The inputs are checked first, because the four sessions take about twelve minutes.
+flat-reports:
+	@for file in $(FLAT_INPUTS); do \
+	  if [ ! -r $$file ]; then echo "flat_report: FAIL cannot read $$file"; exit 1; fi; \
+	done
+	@rm -rf $(FLAT_REPORTS)
+	@status=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  ( $(call logged,$(CHECKS_DIR)/flat/report-$$mode-$$corner/report.log,$(call flat_environment,$$mode,$$corner,$(CHECKS_DIR)/flat/report-$$mode-$$corner) \
+	    REPORT_DIR=$(FLAT_REPORTS) REPORT_PATH_COUNT=$(FLAT_PATH_COUNT) $(CHECK_STA) scripts/flat_report.tcl) ) || status=1; \
+	done; done; \
+	( $(call logged,$(CHECKS_DIR)/flat/power.log,$(call flat_power,$(CHAIN_OUT),$(FLAT_REPORTS)/power.rpt)) ) || status=1; \
+	for file in $(FLAT_REPORT_FILES); do \
+	  if ! tail -1 $(FLAT_REPORTS)/$$file 2>/dev/null | grep -q '^# end of report$$'; then \
+	    echo "flat_report: FAIL $$file is missing or cut short"; status=1; \
+	  fi; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "flat_report: FAIL, nothing copied to $(FLAT_VIEWS)"; exit 1; fi
+	rm -rf $(FLAT_VIEWS)
+	mkdir -p $(FLAT_VIEWS)
+	cp $(addprefix $(FLAT_REPORTS)/,$(FLAT_REPORT_FILES)) $(FLAT_VIEWS)/
+	@echo "flat_report: PASS $(words $(FLAT_REPORT_FILES)) reports in $(FLAT_VIEWS)"
+
+# A partition netlist with its RAMs cut out, a partition power table
+# without them, a partition output folder that is not there, and a run
+# without func, which writes no clock report. The last two must leave the
+# views folder unwritten.
+flat-reports-bad:
+	@mkdir -p $(CHECKS_DIR)/cases/power_no_ram/power
+	@awk '/^ *fakeram/ {cut = 1} !cut {print} cut && /\);$$/ {cut = 0}' $(CHAIN_NETLIST) > $(CHECKS_DIR)/cases/chain_no_ram.v
+	@$(call fails_with,$(CHECKS_DIR)/bad/flat_report_netlist.log,$(call flat_environment,func,SS,$(CHECKS_DIR)/bad/flat_report) \
+	  CHAIN_NETLIST=$(CHECKS_DIR)/cases/chain_no_ram.v REPORT_DIR=$(CHECKS_DIR)/bad/flat_report REPORT_PATH_COUNT=1 \
+	  $(CHECK_STA) scripts/flat_report.tcl,flat_report: found 0 RAMs and 0 RAM clock pins)
+	@grep -v -P '\tfakeram' $(CHAIN_OUT)/power/instances.tsv > $(CHECKS_DIR)/cases/power_no_ram/power/instances.tsv
+	@cp $(CHAIN_OUT)/report.json $(CHECKS_DIR)/cases/power_no_ram/report.json
+	@$(call fails_with,$(CHECKS_DIR)/bad/flat_report_power.log,\
+	  $(call flat_power,$(CHECKS_DIR)/cases/power_no_ram,$(CHECKS_DIR)/bad/power.rpt),flat_power: FAIL no RAM in the power of $(PARTITION))
+	@rm -rf $(CHECKS_DIR)/bad/views
+	@$(call fails_with,$(CHECKS_DIR)/bad/flat_report_target.log,$(MAKE) --no-print-directory flat-reports CHAIN_OUT=$(CHECKS_DIR)/cases/no_partition \
+	  FLAT_REPORTS=$(CHECKS_DIR)/bad/reports FLAT_VIEWS=$(CHECKS_DIR)/bad/views,flat_report: FAIL cannot read .*no_partition/layout/final.v)
+	@if [ -e $(CHECKS_DIR)/bad/views ]; then echo "$@: the views folder was written"; exit 1; fi
+	@$(call fails_with,$(CHECKS_DIR)/bad/flat_report_modes.log,$(MAKE) --no-print-directory flat-reports FLAT_MODES=shift \
+	  FLAT_CORNERS=SS FLAT_PATH_COUNT=1 FLAT_REPORTS=$(CHECKS_DIR)/bad/reports FLAT_VIEWS=$(CHECKS_DIR)/bad/views,flat_report: FAIL clock_SS.rpt is missing)
+	@if [ -e $(CHECKS_DIR)/bad/views ]; then echo "$@: the views folder was written"; exit 1; fi
 
 # Instance tables of the final layouts
 $(CHECKS_DIR)/cells/$(PARTITION).tsv: $(CHAIN_ODB)

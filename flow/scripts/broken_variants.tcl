@@ -3,6 +3,7 @@
 #   rotated_ram.odb  weight bank 0 turned on its side (R90)
 #   cut_supply.odb   the M4 to M5 vias over the covariance RAM removed
 
+source [file join [file dirname [info script]] supply_vias.tcl]
 read_db $::env(ODB_FILE)
 set block [ord::get_db_block]
 set bank ""
@@ -19,20 +20,11 @@ foreach inst [$block getInsts] {
 set outline [$covariance getBBox]
 set removed 0
 foreach net {VDD VSS} {
-  foreach swire [[$block findNet $net] getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia]} {
-        continue
-      }
-      set via [$box getTechVia]
-      if {$via eq "NULL"} {
-        set via [$box getBlockVia]
-      }
-      if {[[$via getBottomLayer] getName] eq "M4" && [$box xMin] >= [$outline xMin] && [$box xMax] <= [$outline xMax]
-          && [$box yMin] >= [$outline yMin] && [$box yMax] <= [$outline yMax]} {
-        odb::dbSBox_destroy $box
-        incr removed
-      }
+  foreach box [supply_vias $block $net M4] {
+    if {[$box xMin] >= [$outline xMin] && [$box xMax] <= [$outline xMax]
+        && [$box yMin] >= [$outline yMin] && [$box yMax] <= [$outline yMax]} {
+      odb::dbSBox_destroy $box
+      incr removed
     }
   }
 }

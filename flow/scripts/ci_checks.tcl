@@ -5,6 +5,7 @@
 # itself fails on an unconstrained endpoint, an illegal macro and a supply
 # pin that is not on the grid.
 
+source [file join [file dirname [info script]] supply_vias.tcl]
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -94,19 +95,8 @@ foreach net {VDD VSS} {
     lappend failures "power grid of $net: $message"
   }
   set vias {}
-  foreach swire [[$block findNet $net] getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia]} {
-        continue
-      }
-      set via [$box getTechVia]
-      if {$via eq "NULL"} {
-        set via [$box getBlockVia]
-      }
-      if {[[$via getBottomLayer] getName] eq "M4"} {
-        lappend vias [list [$box xMin] [$box yMin]]
-      }
-    }
+  foreach box [supply_vias $block $net M4] {
+    lappend vias [list [$box xMin] [$box yMin]]
   }
   foreach inst $macros {
     set outline [$inst getBBox]
