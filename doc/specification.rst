@@ -616,10 +616,10 @@ leave the partition. The worst of the four instances sets each figure.
 
 One margin covers what a top rebuild can move a boundary path. Between
 cpe_top_final_12 and cpe_top_final_13 the spine's flops moved 36 ps against
-the partition pins, so the margin is 40 ps at SS. The top's ECO used to
-move every path by rerouting every data wire (25 to 55 ps a round), which
-no margin at the pins should carry: it now routes only the nets that it
-changes. At FF the same move is smaller by the ratio of the partitions'
+the partition pins, so the margin is 40 ps at SS. The top's ECO, which
+routes every data wire again in each round, moved the worst paths by 25 to
+55 ps a round in the records. The top closes those paths by its own repair
+against the partition's views, and the margin is not meant to carry them. At FF the same move is smaller by the ratio of the partitions'
 clock arrival at the two corners (303.5 against 486.6 ps), which gives
 25 ps. Maxima are the SS figure plus 40 ps and minima the FF figure
 less 25 ps, rounded outwards to 5 ps.

@@ -5,8 +5,6 @@ source [file join [file dirname [info script]] flat_load.tcl]
 set clock [get_clocks [setting CLOCK_NAME]]
 set insertion_limit [setting INSERTION_LIMIT_PS]
 set skew_limit [setting SKEW_LIMIT_PS]
-set rise_time [sta::time_sta_ui [$clock time rise]]
-set fall_time [sta::time_sta_ui [$clock time fall]]
 
 # Sinks: edge-triggered registers and every RAM clock pin
 set sinks [all_registers -clock $clock -edge_triggered -clock_pins]
@@ -22,17 +20,7 @@ puts $table "pin\tcell\tlatency_ps"
 set latencies {}
 foreach pin $sinks {
   set cell [get_property [get_cells -of_objects $pin] ref_name]
-  set edge rise
-  set edge_time $rise_time
-  if {[regexp {^(DFFL|SDFL)} $cell]} {
-    set edge fall
-    set edge_time $fall_time
-  }
-  set arrival [get_property $pin arrival_max_$edge]
-  if {![string is double -strict $arrival] || $arrival > 1e6} {
-    error "flat_clock: no arrival of [get_name $clock] at [get_full_name $pin]"
-  }
-  set latency [expr {$arrival - $edge_time}]
+  set latency [sink_latency $clock $pin flat_clock]
   lappend latencies [list $latency [get_full_name $pin] $cell]
   puts $table "[get_full_name $pin]\t$cell\t[format %.1f $latency]"
 }

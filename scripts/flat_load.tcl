@@ -15,6 +15,17 @@ proc need_file {path} {
   return $path
 }
 
+# Late arrival of the active edge of a clock at a register or RAM clock pin
+proc sink_latency {clock pin tag} {
+  set cell [get_property [get_cells -of_objects $pin] ref_name]
+  set edge [expr {[regexp {^(DFFL|SDFL)} $cell] ? "fall" : "rise"}]
+  set arrival [get_property $pin arrival_max_$edge]
+  if {![string is double -strict $arrival] || $arrival > 1e6} {
+    error "$tag: no arrival of [get_name $clock] at [get_full_name $pin]"
+  }
+  return [expr {$arrival - [sta::time_sta_ui [$clock time $edge]]}]
+}
+
 set corner [setting CORNER]
 set mode [setting SIGNOFF_MODE]
 set work [setting CHECK_WORK]

@@ -194,28 +194,16 @@ if {$mode ne "func"} {
   exit
 }
 set clock [get_clocks clk]
-set rise_time [sta::time_sta_ui [$clock time rise]]
-set fall_time [sta::time_sta_ui [$clock time fall]]
 set sinks [lsort -unique [concat [all_registers -clock $clock -edge_triggered -clock_pins] $ram_clock_pins]]
 
 set latencies {}
 foreach pin $sinks {
   set cell [get_property [get_cells -of_objects $pin] ref_name]
-  set edge rise
-  set edge_time $rise_time
-  if {[regexp {^(DFFL|SDFL)} $cell]} {
-    set edge fall
-    set edge_time $fall_time
-  }
-  set arrival [get_property $pin arrival_max_$edge]
-  if {![string is double -strict $arrival] || $arrival > 1e6} {
-    error "flat_report: no arrival of clk at [get_full_name $pin]"
-  }
   set note ""
   if {[is_ram $pin]} {
     set note $marker
   }
-  lappend latencies [list [expr {$arrival - $edge_time}] [get_full_name $pin] $cell $note [location $pin]]
+  lappend latencies [list [sink_latency $clock $pin flat_report] [get_full_name $pin] $cell $note [location $pin]]
 }
 set latencies [lsort -real -index 0 $latencies]
 
