@@ -735,13 +735,14 @@ data FIFO                  64 entries              41 + 8 + margin, see Phase-lo
 channel queue              8 entries               one credit for each cycle of the credit loop
                                                    to the south pair, about 8 cycles, so an open
                                                    window takes one word a cycle
-RAM clock offset           about 40 ps at SS       set from the FF hold report (R9)
+RAM clock offset           30 ps at SS             the lead that RAM input hold at FF uses
+                                                   (cpe_chain_final_7, R9)
 RAM input hold             50 ps                   fakeram typical-only Liberty, an estimate
 hold margin in partition   6 ps                    flat timing reads hold inside a block 4 to
                                                    6 ps worse than the block alone
 hold buffers               a few % of cell area    about 500 RAM inputs per chain with a few
                                                    delay cells each, under the 10% limit
-clock skew                 about 65 ps             25 ps flop spread + 40 ps RAM offset, of 100
+clock skew                 about 55 ps             25 ps flop spread + 30 ps RAM offset, of 100
 static drop                1% + 2%                 partition + top, of 3% per rail
 =========================  ======================  ==============================================
 
