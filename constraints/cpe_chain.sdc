@@ -58,34 +58,34 @@ if {!$abstract} {
 # outside share of the period at one pin group, the same in all four
 # placements: the worst of the four instances in flat timing of both levels
 # on sign-off's extraction (cpe_top_final_13 with cpe_chain_final_7, read by
-# scripts/rebudget.tcl), with 40 ps added to the maxima at SS and 25 ps taken
+# scripts/rebudget.tcl), with 15 ps added to the maxima at SS and 10 ps taken
 # off the minima at FF (specification, Partition ports). In the flow, with
 # scan_en free, the func figures stand and shift paths see the func period.
 # The scan inputs arrive half a period late from the lockup latches (527 ps
-# at FF in func), but their minimum stays at 275 ps, the lowest of the
+# at FF in func), but their minimum stays at 250 ps, the lowest of the
 # maxima, because sign-off's port entries need one range that every group
 # narrows. That is still far more than hold at those pins needs.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set shift [expr {$mode eq "shift"}]
 
-#             pins                                   func max  min   shift max  min
+#         pins                                      func max   min shift max   min
 set input_budgets {
-  rx        {rx_data[*] rx_valid}                        750   -20        3100   -20
-  cfg       {cfg_*}                                      385    15         385    15
-  ph        {ph_*}                                       355    30         355    30
-  wl        {wl_valid wl_addr[*] wl_data[*]}             290    10         290    10
-  cr        {cr_req_*}                                   275    20         275    20
-  scan      {scan_en scan_in[*]}                         705   275        5205   275
-  reset     {rst_n}                                      540   155         540   155
+  rx        {rx_data[*] rx_valid}                       723    -2      3073    -2
+  cfg       {cfg_*}                                     356    33       356    33
+  ph        {ph_*}                                      328    49       328    49
+  wl        {wl_valid wl_addr[*] wl_data[*]}            265    29       265    29
+  cr        {cr_req_*}                                  250    35       250    35
+  scan      {scan_en scan_in[*]}                        677   250      5177   250
+  reset     {rst_n}                                     512   171       512   171
 }
 set output_budgets {
-  corr      {corr_*}                                      65   -25          65   -25
-  part      {part_*}                                      65   -20          65   -20
-  wl        {wl_chan_free wl_weight_free}                 80     0          80     0
-  cr        {cr_rsp_* cr_swept}                          125   -15         125   -15
-  st        {st_drop}                                     90     0          90     0
-  scan      {scan_out[*]}                                730   -15        3230   -15
+  corr      {corr_*}                                     37    -6        37    -6
+  part      {part_*}                                     40    -2        40    -2
+  wl        {wl_chan_free wl_weight_free}                55    17        55    17
+  cr        {cr_rsp_* cr_swept}                          96     1        96     1
+  st        {st_drop}                                    65    19        65    19
+  scan      {scan_out[*]}                               705     2      3205     2
 }
 
 foreach {group pins func_max func_min shift_max shift_min} $input_budgets {

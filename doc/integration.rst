@@ -169,27 +169,27 @@ The four ``cpe_chain`` instances share one set of port budgets, which the
 partition's SDC holds and its sign-off settings repeat. They were read once
 from flat timing of both levels on sign-off's extraction (cpe_top_final_13
 with cpe_chain_final_7, run record partition_rebudget_1): the worst outside
-share of the four instances at each pin group, plus 40 ps at SS for the
-maxima and less 25 ps at FF for the minima. The derivation is in the
+share of the four instances at each pin group, plus 15 ps at SS for the
+maxima and less 10 ps at FF for the minima. The derivation is in the
 Specification, section Partition ports.
 
 ==========  =========  =============  =============  ================  ==============
 pin group   direction  func, SS max   func, FF min   ``func`` budget   ``shift``
                        measured (ps)  measured (ps)  max / min         max / min
 ==========  =========  =============  =============  ================  ==============
-``rx_``     input      707.7          8.0            750 / -20         3100 / -20
-``cfg_``    input      340.8          43.2           385 / 15          385 / 15
-``ph_``     input      312.1          59.0           355 / 30          355 / 30
-``wl_``     input      249.7          39.3           290 / 10          290 / 10
-``cr_``     input      234.4          45.8           275 / 20          275 / 20
-``scan_``   input      661.1          526.8          705 / 275         5205 / 275
-``rst_n``   input      496.6          181.4          540 / 155         540 / 155
-``corr_``   output     21.9           4.9            65 / -25          65 / -25
-``part_``   output     24.6           8.5            65 / -20          65 / -20
-``wl_``     output     39.6           27.0           80 / 0            80 / 0
-``cr_``     output     80.9           11.0           125 / -15         125 / -15
-``st_``     output     49.9           29.6           90 / 0            90 / 0
-``scan_``   output     690.0          12.0           730 / -15         3230 / -15
+``rx_``     input      707.7          8.0            723 / -2          3073 / -2
+``cfg_``    input      340.8          43.2           356 / 33          356 / 33
+``ph_``     input      312.1          59.0           328 / 49          328 / 49
+``wl_``     input      249.7          39.3           265 / 29          265 / 29
+``cr_``     input      234.4          45.8           250 / 35          250 / 35
+``scan_``   input      661.1          526.8          677 / 250         5177 / 250
+``rst_n``   input      496.6          181.4          512 / 171         512 / 171
+``corr_``   output     21.9           4.9            37 / -6           37 / -6
+``part_``   output     24.6           8.5            40 / -2           40 / -2
+``wl_``     output     39.6           27.0           55 / 17           55 / 17
+``cr_``     output     80.9           11.0           96 / 1            96 / 1
+``st_``     output     49.9           29.6           65 / 19           65 / 19
+``scan_``   output     690.0          12.0           705 / 2           3205 / 2
 ==========  =========  =============  =============  ================  ==============
 
 The ``shift`` figures differ only where the period enters: the ``rx``

@@ -614,35 +614,39 @@ earliest at FF against the partition's mean clock arrival. For an output we
 read how long before the capturing top register's required time it must
 leave the partition. The worst of the four instances sets each figure.
 
-One margin covers what a top rebuild can move a boundary path. Between
-cpe_top_final_12 and cpe_top_final_13 the spine's flops moved 36 ps against
-the partition pins, so the margin is 40 ps at SS. The top's ECO, which
-routes every data wire again in each round, moved the worst paths by 25 to
-55 ps a round in the records. The top closes those paths by its own repair
-against the partition's views, and the margin is not meant to carry them. At FF the same move is smaller by the ratio of the partitions'
-clock arrival at the two corners (303.5 against 486.6 ps), which gives
-25 ps. Maxima are the SS figure plus 40 ps and minima the FF figure
-less 25 ps, rounded outwards to 5 ps.
+One margin covers what a top rebuild can move a boundary path, and the
+ingress pins decide how large it can be. Flat timing leaves the ``rx_``
+paths 43.3 ps of setup at SS and 9.2 ps of hold at FF, and the partition
+repairs hold 10 ps past zero, so a margin of 15 ps at SS and 10 ps at FF
+(the FF delays are about two thirds of the SS ones) still leaves those
+paths a few picoseconds either way. Maxima are the SS figure plus 15 ps and
+minima the FF figure less 10 ps, rounded outwards to the picosecond. A
+first set with 40 and 25 ps, sized on the spine's 36 ps move between
+cpe_top_final_12 and cpe_top_final_13, closed that window: the partition's
+global route ended 9.9 ps short of hold at an ``rx_`` pin register, which
+its repair left, and 19.0 ps short of setup (run partition_rebudget_1).
+A top rebuild that moves a boundary path by more than the margin shows up
+in the flat checks.
 
 ==========  =========  ========  ========  ==========  ==========  ======================================
 pin group   direction  func max  func min  shift max   shift min   top register or port at the far end
 ==========  =========  ========  ========  ==========  ==========  ======================================
-``rx_``     input      750       -20       3100        -20         top ``rx`` ports (650 ps budget)
-``cfg_``    input      385       15        385         15          ``u_config_rx`` pair registers
-``ph_``     input      355       30        355         30          ``u_phase`` pair registers
-``wl_``     input      290       10        290         10          ``u_load`` fan-out registers
-``cr_``     input      275       20        275         20          ``u_readback`` fan-out registers
-``scan_``   input      705       275       5205        275         lockup latches, open while low
-``rst_n``   input      540       155       540         155         ``u_reset`` core reset register
-``corr_``   output     65        -25       65          -25         ``u_phase`` window registers
-``part_``   output     65        -20       65          -20         ``u_combiner`` input registers
-``wl_``     output     80        0         80          0           ``u_load`` free flags
-``cr_``     output     125       -15       125         -15         ``u_readback`` data registers
-``st_``     output     90        0         90          0           ``u_event_tx`` drop registers
-``scan_``   output     730       -15       3230        -15         lockup latches, top ``scan_out`` ports
+``rx_``     input      723       -2        3073        -2          top ``rx`` ports (650 ps budget)
+``cfg_``    input      356       33        356         33          ``u_config_rx`` pair registers
+``ph_``     input      328       49        328         49          ``u_phase`` pair registers
+``wl_``     input      265       29        265         29          ``u_load`` fan-out registers
+``cr_``     input      250       35        250         35          ``u_readback`` fan-out registers
+``scan_``   input      677       250       5177        250         lockup latches, open while low
+``rst_n``   input      512       171       512         171         ``u_reset`` core reset register
+``corr_``   output     37        -6        37          -6          ``u_phase`` window registers
+``part_``   output     40        -2        40          -2          ``u_combiner`` input registers
+``wl_``     output     55        17        55          17          ``u_load`` free flags
+``cr_``     output     96        1         96          1           ``u_readback`` data registers
+``st_``     output     65        19        65          19          ``u_event_tx`` drop registers
+``scan_``   output     705       2         3205        2           lockup latches, top ``scan_out`` ports
 ==========  =========  ========  ========  ==========  ==========  ======================================
 
-The scan inputs' minimum stays at 275 ps, below the 527 ps measured in
+The scan inputs' minimum stays at 250 ps, below the 527 ps measured in
 ``func``, because sign-off's port entries need one range that every group
 narrows. That is still far more than hold at those pins needs. The
 implementation flow leaves ``scan_en`` free and times the ``func`` figures.

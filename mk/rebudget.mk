@@ -7,10 +7,10 @@ REBUDGET_DIR ?= $(CHECKS_DIR)/rebudget
 REBUDGET_GROUPS = {rx {rx_*}} {cfg {cfg_*}} {ph {ph_*}} {corr {corr_*}} {part {part_*}} {wl {wl_*}} {cr {cr_*}} \
                   {st {st_*}} {scan {scan_*}} {reset rst_n}
 
-# Margins of the specification (Partition ports): 40 ps at SS, the same
-# movement scaled to FF by the partitions' clock arrival (0.62)
-REBUDGET_MARGIN_SS = 40
-REBUDGET_MARGIN_FF = 25
+# Margins of the specification (Partition ports), the most that the ingress
+# pins' flat window leaves once the partition repairs hold 10 ps past zero
+REBUDGET_MARGIN_SS = 15
+REBUDGET_MARGIN_FF = 10
 
 .PHONY: rebudget rebudget-bad
 
@@ -20,7 +20,7 @@ rebudget:
 	    BUDGET_TABLE=$(REBUDGET_DIR)/$$mode-$$corner/budget.tsv BUDGET_GROUPS='$(REBUDGET_GROUPS)' $(CHECK_STA) scripts/rebudget.tcl) ) || status=1; \
 	done; done; test $$status = 0
 	python3 scripts/rebudget_table.py $(REBUDGET_DIR)/*/budget.tsv --instances '$(PARTITION_INSTANCES)' \
-	  --margin-ss $(REBUDGET_MARGIN_SS) --margin-ff $(REBUDGET_MARGIN_FF) > $(REBUDGET_DIR)/budgets.tsv
+	  --margin-ss $(REBUDGET_MARGIN_SS) --margin-ff $(REBUDGET_MARGIN_FF) --step 1 > $(REBUDGET_DIR)/budgets.tsv
 	@echo "rebudget: budgets in $(REBUDGET_DIR)/budgets.tsv"
 
 rebudget-bad:

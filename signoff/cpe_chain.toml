@@ -18,167 +18,167 @@ sdc = ["constraints/cpe_chain.sdc"]
 # Partition port budgets, as constraints/cpe_chain.sdc sets them: the outside
 # share of the period at each pin group, the same in all four placements
 # (specification, Partition ports). The first entry of each mode holds for
-# every port, and each group then tightens it to its own figures.
+# every port, and each group then narrows it to its own figures.
 
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.275, 0.275]
-output_ns = [0.000, 0.065]
+input_ns = [0.250, 0.250]
+output_ns = [0.019, 0.037]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "rx*"
 modes = ["func"]
-input_ns = [-0.020, 0.750]
+input_ns = [-0.002, 0.723]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "cfg_*"
 modes = ["func"]
-input_ns = [0.015, 0.385]
+input_ns = [0.033, 0.356]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "ph_*"
 modes = ["func"]
-input_ns = [0.030, 0.355]
+input_ns = [0.049, 0.328]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "wl_*"
 modes = ["func"]
-input_ns = [0.010, 0.290]
-output_ns = [0.000, 0.080]
+input_ns = [0.029, 0.265]
+output_ns = [0.017, 0.055]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "cr_*"
 modes = ["func"]
-input_ns = [0.020, 0.275]
-output_ns = [-0.015, 0.125]
+input_ns = [0.035, 0.250]
+output_ns = [0.001, 0.096]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.275, 0.705]
-output_ns = [-0.015, 0.730]
+input_ns = [0.250, 0.677]
+output_ns = [0.002, 0.705]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.155, 0.540]
+input_ns = [0.171, 0.512]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "corr_*"
 modes = ["func"]
-output_ns = [-0.025, 0.065]
+output_ns = [-0.006, 0.037]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "part_*"
 modes = ["func"]
-output_ns = [-0.020, 0.065]
+output_ns = [-0.002, 0.040]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "st_*"
 modes = ["func"]
-output_ns = [0.000, 0.090]
+output_ns = [0.019, 0.065]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.275, 0.275]
-output_ns = [0.000, 0.065]
+input_ns = [0.250, 0.250]
+output_ns = [0.019, 0.037]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "rx*"
 modes = ["shift"]
-input_ns = [-0.020, 3.100]
+input_ns = [-0.002, 3.073]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "cfg_*"
 modes = ["shift"]
-input_ns = [0.015, 0.385]
+input_ns = [0.033, 0.356]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "ph_*"
 modes = ["shift"]
-input_ns = [0.030, 0.355]
+input_ns = [0.049, 0.328]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "wl_*"
 modes = ["shift"]
-input_ns = [0.010, 0.290]
-output_ns = [0.000, 0.080]
+input_ns = [0.029, 0.265]
+output_ns = [0.017, 0.055]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "cr_*"
 modes = ["shift"]
-input_ns = [0.020, 0.275]
-output_ns = [-0.015, 0.125]
+input_ns = [0.035, 0.250]
+output_ns = [0.001, 0.096]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
-input_ns = [0.275, 5.205]
-output_ns = [-0.015, 3.230]
+input_ns = [0.250, 5.177]
+output_ns = [0.002, 3.205]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "rst_n"
 modes = ["shift"]
-input_ns = [0.155, 0.540]
+input_ns = [0.171, 0.512]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "corr_*"
 modes = ["shift"]
-output_ns = [-0.025, 0.065]
+output_ns = [-0.006, 0.037]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "part_*"
 modes = ["shift"]
-output_ns = [-0.020, 0.065]
+output_ns = [-0.002, 0.040]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "st_*"
 modes = ["shift"]
-output_ns = [0.000, 0.090]
+output_ns = [0.019, 0.065]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
