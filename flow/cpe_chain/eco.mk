@@ -1,8 +1,11 @@
 # cpe_chain ECO on the routed database
 
 # chain_eco.tcl
-# Setup and hold are repaired again on extracted parasitics, 8 ps
-# past zero, and the scan ports that stitching left without a buffer get one.
+# Setup is repaired again on extracted parasitics 8 ps past zero, hold
+# 15 ps past zero, and the scan ports that stitching left without a buffer
+# get one. The round routes every data wire again, which moved a RAM input's
+# hold by 8.4 ps after a repair to 8 ps (u_ram_weight of bank 2, whose clock
+# the round had padded, -0.4 ps at FF in sign-off; run clean_build_3).
 # A gate whose flops still end paths under 5 ps, and start none under
 # 100 ps, is first clocked one pad later, unless its flops already arrive
 # 30 ps after the mean. A RAM clock pin more than 35 ps ahead of the flops
@@ -13,7 +16,7 @@
 export CHAIN_ECO_SETUP_MARGIN = 8
 # Slew and capacitance are repaired 10% below their limits first.
 export CHAIN_ECO_SLEW_MARGIN = 10
-export CHAIN_ECO_HOLD_MARGIN = 8
+export CHAIN_ECO_HOLD_MARGIN = 15
 export CHAIN_ECO_PORT_BUFFER = BUFx4_ASAP7_75t_L
 export CHAIN_ECO_SKEW_BELOW = 5
 export CHAIN_ECO_SKEW_ROOM = 100
