@@ -1,10 +1,14 @@
 Figures of earlier layouts
 ==========================
 
-These tables stood in the README until release 1.0. Each figure names the run
+These tables stood in the README until the partition was rebudgeted. Each figure names the run
 that made it; the records of those runs are in this folder.
 
-Figures of the current layouts (cpe_chain_final_7 and cpe_top_final_13):
+cpe_chain_final_7 and cpe_top_final_13
+--------------------------------------
+
+Signed off on the floorplan of 148.4 x 178.2 um partitions (commits f23dabe
+and b74fcfa), with the partition's first-cut port budgets:
 
 .. code-block:: text
 
@@ -32,8 +36,11 @@ Figures of the current layouts (cpe_chain_final_7 and cpe_top_final_13):
    | scan shift, top (`make check-scan`, top half) | all chains shift | 9 of 9 | cpe_top_final_13 |
    | four-state simulation after reset (`make check-xprop`) | no unknown control output | pass | RTL |
 
-Figures of the previous floorplan (cpe_top_final_7 with cpe_chain_final_4;
-function and bench figures do not depend on the floorplan):
+cpe_chain_final_4 and cpe_top_final_7
+-------------------------------------
+
+The previous floorplan (144.0 x 172.8 um partitions); function and bench
+figures do not depend on the floorplan:
 
 .. code-block:: text
 
