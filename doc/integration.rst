@@ -71,8 +71,9 @@ Clocks and resets
 =============  ==========================  ==================  ==============================================
 port           timing                      edge                notes
 =============  ==========================  ==================  ==============================================
-``clk``        1.0 GHz                     south end of spine  insertion to the registers about 380 ps at SS
-                                                               (plan), measured in the run records
+``clk``        1.0 GHz                     south end of spine  mean insertion to the top's registers 495.7 ps
+                                                               at SS and 300.0 ps at FF, latest flop 572.2 ps
+                                                               at SS (cpe_top_final_13; plan 380 ps)
 ``rst_n``      asserted asynchronously     south end of spine  released through a synchroniser inside
 ``hclk``       500 MHz, asynchronous to    north end           small tree at the north end
                ``clk``
