@@ -42,6 +42,12 @@ and electrical checks on the partition (``signoff run signoff/cpe_chain.toml
    PASS  electrical   13 of 13 items passed
    figures: setup_slack_ns=0.003392 hold_slack_ns=-0.000404
 
+The whole sign-off run of the partition (``make signoff``'s first step)
+ended in ``SIGNOFF FAIL cpe_chain (not signed off): 27 passed; failed:
+slack``, with the die-area goal met (27,154 um2 of 28,900), utilization
+55.62%, drop 0.75%, clock latency 297.7 ps, skew 56.2 ps, port skew 14.7 ps,
+clock slew 46.4 ps, DRC 0 and mutants 93.3% (control 95%).
+
 The ECO now repairs hold to 15 ps (commit 169c933), which the second clone
 took up (run clean_build_4). This clone went on with the failing partition
 so that the top's stages and the project's checks of the rebudgeted flow
@@ -53,4 +59,6 @@ Top
 The top was rebuilt around this partition's views. Its first ECO round
 started at -18.9 ps of setup at SS and its second at -23.8 ps, after the
 first had repaired to its 20 ps margin: the round's full reroute again moved
-the worst paths by over 40 ps.
+the worst paths by over 40 ps. The threshold-voltage step (131 swaps) closed
+it at +14.8 ps of setup at SS and +12.8 ps of hold at FF in its own session,
+and the flow's final report read +14.8 ps and +12.1 ps.
