@@ -62,3 +62,28 @@ first had repaired to its 20 ps margin: the round's full reroute again moved
 the worst paths by over 40 ps. The threshold-voltage step (131 swaps) closed
 it at +14.8 ps of setup at SS and +12.8 ps of hold at FF in its own session,
 and the flow's final report read +14.8 ps and +12.1 ps.
+
+The top's whole sign-off run ended in ``SIGNOFF FAIL cpe_top (not signed
+off): 28 passed; failed: levels``, the one failure being the partition's
+own verdict. Every other check passed: setup +12.7 ps (func SS), hold
++12.8 ps (FF), clock latency 497.6 ps, skew 61.3 ps, port skew 13.2 ps,
+clock slew 34.3 ps, drop 1.58%, DRC 0 (273 of 1365 windows), 236.5 mW, and
+the die-area goal (129,865 um2 of 137,500). The top's setup and hold are
+8 and 5 ps better than cpe_top_final_13's.
+
+The clone was stopped after the top's sign-off, so the project's checks,
+the views and the budgets' second reading did not run on this pair; the
+partition had already failed.
+
+======================  ======================  ======================
+figure                  final 7 / final 13      clean build 3
+======================  ======================  ======================
+partition setup (SS)    +6.5 ps                 +3.4 ps
+partition hold (FF)     +4.7 ps                 -0.4 ps (fail)
+partition utilization   55.69%                  55.62%
+partition clock skew    55.8 ps                 56.2 ps
+top setup (func SS)     +4.6 ps                 +12.7 ps
+top hold (FF)           +7.7 ps                 +12.8 ps
+top clock skew          66.6 ps                 61.3 ps
+top drop                1.58%                   1.58%
+======================  ======================  ======================
