@@ -22,3 +22,34 @@ and electrical checks in the clone passed:
    PASS  slack        36 of 36 items passed
    PASS  clocks       10 of 10 items passed
    figures: period_ns=1 setup_slack_ns=0.00239 hold_slack_ns=0.00276
+
+The partition's whole sign-off run (``signoff run signoff/cpe_chain.toml -j 7
+--record`` in the clone) ended in ``SIGNOFF PASS cpe_chain: 28 passed``,
+lock and die-area goal included: setup +2.4 ps (SS), hold +2.8 ps (FF),
+utilization 56.24%, 76,515 cells, drop 0.75%, clock latency 298.1 ps, skew
+55.4 ps, port skew 14.0 ps, clock slew 46.1 ps, DRC 0 (61 of 304 windows),
+mutants 93.3% (control 95%), 56.7 mW.
+
+Top
+---
+
+The top was rebuilt from synthesis around the new partition views. Its ECO
+rounds and threshold-voltage step ended, in the step's own session on the
+second round's extraction, at +6.2 ps of setup at SS (from -0.6 ps) and
++12.6 ps of hold at FF, with 125 cells swapped. Sign-off's extraction read
+the spine's CORDIC path 6.8 ps slower than that session:
+
+.. code-block:: text
+
+   FAIL  slack        29 of 30 items passed
+           fail setup/func/SS: -0.000578 ns (at least 0), u_spine.u_phase.u_vector.x[121]$_DFF_P_/QN
+             to u_spine.u_phase.u_vector.x[99]$_DFF_P_/D; 1 of 7295 endpoints miss
+
+Nearly all of the path's data cells are already of the SL flavour, so the
+threshold-voltage step had little left to swap there; a sizing or useful-skew ECO on the
+routed database, against sign-off's own extraction, was not written in the
+time left.
+
+To save time the two sign-off runs ran side by side, and the project's
+checks, the views and the budgets' second reading ran after them with
+``make -k -j6`` (the steps of ``make signoff``, in parallel).

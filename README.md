@@ -29,19 +29,25 @@ by 30 ps instead of 40, and `make signoff` now also writes and reads back the
 hand-off views and the flat reports. On that flow the design is **not signed
 off**:
 
-- `make signoff` from an empty build folder on commit 9edc77d (run
-  clean_build_3) built the partition with a hold miss of 0.4 ps at FF on one
-  RAM input, left by its ECO's reroute after a repair to 8 ps.
-- The ECO now repairs hold to 15 ps (commit 169c933). Its partition passes
-  sign-off's timing, clock and electrical checks (setup +2.4 ps, hold
-  +2.8 ps) in a second build, which reused clean_build_3's build folder up
-  to the partition's ECO (run clean_build_4); the rest of that run is
-  recorded in `runs/clean_build_4.rst`.
+| run | commit | cpe_chain | cpe_top |
+|---|---|---|---|
+| clean_build_3: `make signoff` from an empty build folder | 9edc77d | FAIL, hold -0.4 ps at FF on one RAM input (27 other checks pass) | FAIL on `levels` only: setup +12.7 ps, hold +12.8 ps, skew 61.3 ps, drop 1.58% |
+| clean_build_4: the same build folder, restarted at the partition's ECO | 169c933 | **SIGNOFF PASS**, 28 checks: setup +2.4 ps, hold +2.8 ps, utilization 56.24%, 27,154 um2 | FAIL, setup -0.6 ps at SS on one spine CORDIC path (29 of 30 timing items pass) |
+
+The partition's miss in clean_build_3 came from its ECO's full reroute after
+a hold repair to 8 ps; the ECO now repairs hold to 15 ps, and clean_build_4's
+partition passes. The top's miss in clean_build_4 is a path that the top's
+last step read at +6.2 ps on the flow's extraction and sign-off at -0.6 ps.
+Both stand in `signoff/pending`. The records give the figures of each stage.
 
 ## Open
 
 - No `make signoff` from an empty build folder has passed on the current
-  flow, so release 1.0 is not made.
+  flow, so release 1.0 is not made, and the second empty-folder run that
+  would show the verdicts repeat has not run. Two clones of 9edc77d gave the
+  same figures at every partition stage up to the top's clock tree.
+- cpe_top setup at SS: -0.6 ps in clean_build_4 (above); a sizing or
+  useful-skew step against sign-off's extraction is not written.
 - Each top ECO round routes every data wire again and moves the worst paths
   by 25 to 55 ps; an attempt to route only the changed nets stopped on 229
   markers in the spine's hold-buffer strip (run cpe_top_eco_incremental_1).
