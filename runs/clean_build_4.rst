@@ -52,4 +52,12 @@ time left.
 
 To save time the two sign-off runs ran side by side, and the project's
 checks, the views and the budgets' second reading ran after them with
-``make -k -j6`` (the steps of ``make signoff``, in parallel).
+``make -k -j6`` (the steps of ``make signoff``, in parallel). That was a
+mistake for the top's run, which reads the partition's: it ended in
+``SIGNOFF FAIL cpe_top (not signed off): 27 passed; failed: slack,
+levels``, with ``levels`` failing because no run had yet judged the
+partition's GDS, and its power (9.8 mW) and drop (0.87%) leave the
+partitions out for the same reason. Its other figures stand: hold +12.6 ps
+(FF), clock latency 495.5 ps, skew 74.6 ps, port skew 18.1 ps, clock slew
+35.3 ps, DRC 0 and the die-area goal. The top's sign-off was run again
+after the partition's, into a folder of its own, without recording.

@@ -32,7 +32,7 @@ off**:
 | run | commit | cpe_chain | cpe_top |
 |---|---|---|---|
 | clean_build_3: `make signoff` from an empty build folder | 9edc77d | FAIL, hold -0.4 ps at FF on one RAM input (27 other checks pass) | FAIL on `levels` only: setup +12.7 ps, hold +12.8 ps, skew 61.3 ps, drop 1.58% |
-| clean_build_4: the same build folder, restarted at the partition's ECO | 169c933 | **SIGNOFF PASS**, 28 checks: setup +2.4 ps, hold +2.8 ps, utilization 56.24%, 27,154 um2 | FAIL, setup -0.6 ps at SS on one spine CORDIC path (29 of 30 timing items pass) |
+| clean_build_4: the same build folder, restarted at the partition's ECO | 169c933 | **SIGNOFF PASS**, 28 checks: setup +2.4 ps, hold +2.8 ps, utilization 56.24%, 27,154 um2 | FAIL, setup -0.6 ps at SS on one spine CORDIC path; hold +12.6 ps, skew 74.6 ps |
 
 The partition's miss in clean_build_3 came from its ECO's full reroute after
 a hold repair to 8 ps; the ECO now repairs hold to 15 ps, and clean_build_4's
