@@ -61,3 +61,41 @@ partitions out for the same reason. Its other figures stand: hold +12.6 ps
 (FF), clock latency 495.5 ps, skew 74.6 ps, port skew 18.1 ps, clock slew
 35.3 ps, DRC 0 and the die-area goal. The top's sign-off was run again
 after the partition's, into a folder of its own, without recording.
+
+Project checks
+--------------
+
+The checks ran on this pair (``make -k -j6 checks checks-bad rebudget-bad
+views rebudget`` in the clone); the views and the budgets' second reading
+had not finished when this record was written.
+
+=======================================  ===============================  ======
+check                                    figure                           result
+=======================================  ===============================  ======
+flat setup, func SS                      -0.6 ps at u_vector x[99]        FAIL
+flat hold, func and shift FF             -0.6 ps at u_combiner part[131]  FAIL
+flat setup and hold, shift SS            met                              PASS
+flat clock at SS                         567.9 ps, skew 113.6 ps          FAIL
+flat clock at FF                         351.9 ps, skew 64.2 ps           PASS
+hold buffers                             6.96% partition, 6.69% flat      PASS
+SLVT share                               18.76% flat                      PASS
+outline and channels                     aspect 1.2009, 9.976 um          PASS
+shared drop                              within 3%                        void
+flat power report                        236.7 mW against sign-off 9.8    FAIL
+four-state run, scan shift               as before                        PASS
+every check on its broken input          failed as it must                PASS
+=======================================  ===============================  ======
+
+The shared drop and the flat power read the top's sign-off run, which left
+the partitions out (above); the power report's own cross-check caught that
+(``flat_power: FAIL spine and partitions add up to 236.749 mW, sign-off has
+9.758``), and the drop figure does not count.
+
+The flat skew at SS got worse, not better. Its early end is the channel
+RAM of ``u_chain2`` at 454.3 ps (final 13: a weight RAM at 479.1 ps). At
+the partition's clock-tree stage that RAM led the flops by about 33 ps, as
+targeted; routing took it to 54.7 ps, and the ECO's trim adds one pad a
+RAM whatever the lead, so it stayed over 40 ps ahead. The trim needs to add
+pads until the lead is under its bound. The flat hold miss is a partition
+``part_`` output into the spine's combiner at FF, 3.7 ps worse than final
+13's worst, with the top rebuilt around the new partition.

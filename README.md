@@ -38,7 +38,11 @@ The partition's miss in clean_build_3 came from its ECO's full reroute after
 a hold repair to 8 ps; the ECO now repairs hold to 15 ps, and clean_build_4's
 partition passes. The top's miss in clean_build_4 is a path that the top's
 last step read at +6.2 ps on the flow's extraction and sign-off at -0.6 ps.
-Both stand in `signoff/pending`. The records give the figures of each stage.
+On clean_build_4's pair the project's flat checks also miss: setup -0.6 ps
+(the same path), hold -0.6 ps at FF on a partition output into the spine,
+and clock skew 113.6 ps at SS, set by a partition RAM whose clock lead
+routing grew to 54.7 ps and the ECO trimmed by one pad only. Every miss
+stands in `signoff/pending`, and the records give the figures of each stage.
 
 ## Open
 
