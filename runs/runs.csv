@@ -31,3 +31,7 @@ clean_build_2,2026-12-26,both,make signoff (both SIGNOFF PASS in the clone; flat
 cpe_chain_final_6,2026-12-26,cpe_chain,final (SIGNOFF FAIL: electrical),5.8,0.0,4.3,0,0,10065,,4b16416
 cpe_chain_final_7,2026-12-26,cpe_chain,final (SIGNOFF PASS),6.5,0.0,4.7,0,0,10065.6,74461,bc459ab
 cpe_top_final_13,2026-12-26,cpe_top,final (SIGNOFF PASS; flat checks pass),4.6,0.0,7.7,0,0,4600.4,36704,19a6c98
+clean_build_3_chain,2026-12-27,cpe_chain,final (SIGNOFF FAIL: slack),3.4,0.0,-0.4,0,0,10048,74277,9edc77d
+clean_build_3_top,2026-12-27,cpe_top,final (SIGNOFF FAIL: levels),12.7,0.0,12.8,0,0,,36573,9edc77d
+clean_build_4_chain,2026-12-27,cpe_chain,final (SIGNOFF PASS),2.4,0.0,2.8,0,0,10211.2,76515,169c933
+clean_build_4_top,2026-12-27,cpe_top,final (SIGNOFF FAIL: slack; levels and power void),-0.6,-0.6,12.6,0,0,,36432,169c933
