@@ -99,3 +99,26 @@ RAM whatever the lead, so it stayed over 40 ps ahead. The trim needs to add
 pads until the lead is under its bound. The flat hold miss is a partition
 ``part_`` output into the spine's combiner at FF, 3.7 ps worse than final
 13's worst, with the top rebuilt around the new partition.
+
+Views and the budgets' second reading
+-------------------------------------
+
+The views were written and read back: pins agree at both levels (382 and
+463 signal pins), and the top timed from its views gave sign-off's worst
+setup and hold slack in both modes at SS and FF to the picosecond (func SS
+setup -0.578 ps in both); ``views-check-bad`` failed on each broken view.
+
+``make rebudget`` on this pair read the outside shares again. Against the
+budgets that built it, the top rebuild moved several groups beyond the 15 ps
+margin: ``wl_`` inputs 322.2 ps (budget 265), ``cfg_`` 386.7 ps (356),
+``ph_`` 353.7 ps (328), and the ``part_`` outputs' minimum to -3.8 ps
+(budget -2, flat hold -0.6 ps at FF). The ``rx_`` inputs came in at 681.0 ps
+(723). The partition met its budgets with room on those groups, so flat
+setup held there, but the margin does not cover what a top rebuild moves at
+the pins: up to 72 ps at SS on the load port's fan-out. The spine side of
+those paths (fan-out registers and their buffers) needs its own placement
+bounds before one set of budgets can hold across rebuilds.
+
+The top's sign-off was run again after the partition's, into its own
+folder; at the time of writing it had passed every check it had reached
+but slack (the same -0.6 ps), with drc, levels and goals still running.

@@ -56,8 +56,11 @@ stands in `signoff/pending`, and the records give the figures of each stage.
   by 25 to 55 ps; an attempt to route only the changed nets stopped on 229
   markers in the spine's hold-buffer strip (run cpe_top_eco_incremental_1).
 - The partition budgets' margin (15 ps at SS, 10 ps at FF) is set by the
-  ingress pins' narrow flat window, and a top rebuild has moved a boundary
-  path by 36 ps.
+  ingress pins' narrow flat window, and the top rebuilt in clean_build_4
+  moved the `wl_`, `cfg_` and `ph_` inputs' outside share by 25 to 72 ps,
+  beyond their budgets (the partition had room, so flat setup held there).
+- The hand-off views of clean_build_4 read back exactly (pins, and the top's
+  worst slacks from its views equal sign-off's); that pair is not signed off.
 - Sign-off's DRC draws a sample of the top's windows (273 of 1365 on
   cpe_top_final_13).
 - The Liberty views list VDD and VSS as plain input pins, not supply pins.
