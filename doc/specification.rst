@@ -739,7 +739,7 @@ data FIFO                  64 entries              41 + 8 + margin, see Phase-lo
 channel queue              8 entries               one credit for each cycle of the credit loop
                                                    to the south pair, about 8 cycles, so an open
                                                    window takes one word a cycle
-RAM clock offset           30 ps at SS             the lead that RAM input hold at FF uses
+RAM clock offset           30 ps at SS             the advance that RAM input hold at FF uses
                                                    (cpe_chain_final_7, R9)
 RAM input hold             50 ps                   fakeram typical-only Liberty, an estimate
 hold margin in partition   6 ps                    flat timing reads hold inside a block 4 to

@@ -93,10 +93,10 @@ the partitions out (above); the power report's own cross-check caught that
 
 The flat skew at SS got worse, not better. Its early end is the channel
 RAM of ``u_chain2`` at 454.3 ps (final 13: a weight RAM at 479.1 ps). At
-the partition's clock-tree stage that RAM led the flops by about 33 ps, as
+the partition's clock-tree stage that RAM ran about 33 ps ahead of the flops, as
 targeted; routing took it to 54.7 ps, and the ECO's trim adds one pad a
-RAM whatever the lead, so it stayed over 40 ps ahead. The trim needs to add
-pads until the lead is under its bound. The flat hold miss is a partition
+RAM however far ahead it is, so it stayed over 40 ps ahead. The trim needs to add
+pads until the advance is under its bound. The flat hold miss is a partition
 ``part_`` output into the spine's combiner at FF, 3.7 ps worse than final
 13's worst, with the top rebuilt around the new partition.
 

@@ -28,14 +28,14 @@ export CHAIN_CLOCK_SKEW_BELOW = 10
 export CHAIN_CLOCK_SKEW_ROOM = 150
 
 # RAM clock pins, about 30 ps ahead of the flops at the slow corner
-# The lead is there for the RAMs' 50 ps input hold, which binds at FF, and
-# at FF the lead is much smaller. On cpe_chain_final_7 (40 ps) the pins led
+# The advance is there for the RAMs' 50 ps input hold, which binds at FF, and
+# at FF the advance is much smaller. On cpe_chain_final_7 (40 ps) the pins ran ahead of
 # the flops by 30 to 43 ps at SS but by 5 to 33 ps at FF, the worst RAM
 # input hold at FF was 6.4 ps (u_ram_cov, two hold buffers on each input),
 # and the read paths kept 660 ps of setup slack at SS. The 10 ps taken off
 # comes out of the flat clock skew at SS, whose early end these pins set,
 # and hold repair pays for it with a third buffer on the u_ram_cov inputs.
-# In final 7 the outer RAMs gained 12 to 21 ps of lead between the tree and
+# In final 7 the outer RAMs gained 12 to 21 ps of advance between the tree and
 # the ECO, which pads only those over CHAIN_ECO_RAM_AHEAD_MAX.
 export CHAIN_RAM_CLOCK_CELL = BUFx16f_ASAP7_75t_L
 export CHAIN_RAM_CLOCK_OFFSET = 30

@@ -24,7 +24,7 @@ a kept build folder with the partition's first-cut port budgets. Their
 figures are in `runs/earlier_figures.rst`.
 
 The partition's port budgets have since been rebudgeted from flat timing of
-those layouts (run partition_rebudget_1), the RAM clock pins lead the flops
+those layouts (run partition_rebudget_1), the RAM clock pins run ahead of the flops
 by 30 ps instead of 40, and `make signoff` now also writes and reads back the
 hand-off views and the flat reports. On that flow the design is **not signed
 off**:
@@ -40,7 +40,7 @@ partition passes. The top's miss in clean_build_4 is a path that the top's
 last step read at +6.2 ps on the flow's extraction and sign-off at -0.6 ps.
 On clean_build_4's pair the project's flat checks also miss: setup -0.6 ps
 (the same path), hold -0.6 ps at FF on a partition output into the spine,
-and clock skew 113.6 ps at SS, set by a partition RAM whose clock lead
+and clock skew 113.6 ps at SS, set by a partition RAM whose clock advance
 routing grew to 54.7 ps and the ECO trimmed by one pad only. Every miss
 stands in `signoff/pending`, and the records give the figures of each stage.
 
