@@ -9,8 +9,9 @@
 # A gate whose flops still end paths under 5 ps, and start none under
 # 100 ps, is first clocked one pad later, unless its flops already arrive
 # 30 ps after the mean. A RAM clock pin more than 35 ps ahead of the flops
-# gets a pad too, so that routing does not take back what the tree's 30 ps
-# RAM offset gave the flat skew (backend.mk). A cap of 15 ps on the gates
+# gets pads too, timed after each, until it is within 35 ps, so that routing
+# does not take back what the tree's 30 ps RAM offset gave the flat skew
+# (backend.mk); more than four pads for one RAM stops the round. A cap of 15 ps on the gates
 # (run cpe_chain_eco_4) left one product gate unpadded and 6 ps short of
 # setup.
 export CHAIN_ECO_SETUP_MARGIN = 8
@@ -22,3 +23,4 @@ export CHAIN_ECO_SKEW_BELOW = 5
 export CHAIN_ECO_SKEW_ROOM = 100
 export CHAIN_ECO_SKEW_CAP = 30
 export CHAIN_ECO_RAM_AHEAD_MAX = 35
+export CHAIN_ECO_RAM_PADS = 4

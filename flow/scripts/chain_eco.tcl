@@ -52,15 +52,29 @@ puts [format "chain_eco: flops' mean clock arrival %.1f ps" $flop_mean]
 
 # RAM clock pins
 # Routing left some RAM clock pins further ahead of the flops than the
-# 40 ps planned, and the earliest of them sets the low end of the flat
-# skew. Each one more than the limit ahead gets a pad in front of its
-# buffer, and hold repair below pads the RAM inputs for what that costs.
+# 30 ps planned, and the earliest of them sets the low end of the flat
+# skew. Each one more than the limit ahead gets pads in front of its
+# buffer, one at a time and timed again after each, until it is within the
+# limit; hold repair below pads the RAM inputs for what that costs. One
+# pad a RAM left u_chain2's channel RAM 54.7 ps ahead of the flops after
+# routing, and the flat skew at SS at 113.6 ps (run clean_build_4); a pad
+# on the short net into a BUFx16f adds less than the tree's 25 ps. A RAM
+# still over the limit after CHAIN_ECO_RAM_PADS pads stops the round.
 foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram*"] -filter "name == clk"] {
-  set ahead [expr {$flop_mean - [chain_arrival $pin]}]
-  if {$ahead > $::env(CHAIN_ECO_RAM_AHEAD_MAX)} {
+  set start [expr {$flop_mean - [chain_arrival $pin]}]
+  set ahead $start
+  set pads 0
+  while {$ahead > $::env(CHAIN_ECO_RAM_AHEAD_MAX)} {
+    if {$pads == $::env(CHAIN_ECO_RAM_PADS)} {
+      error [format "chain_eco: %s still %.1f ps ahead of the flops after %d pads" [get_full_name $pin] $ahead $pads]
+    }
     set buffer [[chain_driver [[sta::sta_to_db_pin $pin] getNet]] getInst]
     chain_add_pad [$buffer findITerm A] $skew_master
-    puts [format "chain_eco: %s one pad later, %.1f ps ahead of the flops" [get_full_name $pin] $ahead]
+    incr pads
+    set ahead [expr {$flop_mean - [chain_arrival $pin]}]
+  }
+  if {$pads} {
+    puts [format "chain_eco: %s %d pads later, %.1f ps ahead of the flops, now %.1f ps" [get_full_name $pin] $pads $start $ahead]
   }
 }
 

@@ -94,31 +94,116 @@ if {$::env(VT_PHASE) eq "choose"} {
     incr faster
   }
   puts "top_eco_vt: $faster drivers over [format %.0f $slew_bar] ps of slew take the SL flavour"
-  repair_timing -setup -sequence vt_swap -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
-  top_vt_slack after
+  # Passes of VT swaps, each timed again on the extraction. Settings here
+  # rather than in eco.mk, as spine_offset above: at most vt_passes passes
+  # (the first always) while the slow corner's setup WNS is under vt_goal
+  # ps, and a launching flop (below) keeps SL only with vt_hold_floor ps of
+  # hold or more.
+  set vt_passes 3
+  set vt_goal 3
+  set vt_hold_floor 10
+  # Once the resizer has swapped a cell, it reads the nets around it from
+  # the global route, not from the extraction: in run clean_build_4 this
+  # step read +6.2 ps after its swaps where sign-off read -0.6 ps, on a path
+  # of which no cell had changed. The wires stay as they are, so after each
+  # pass the extraction is read again and the pass judged on it.
+  proc top_vt_extraction {} {
+    foreach corner [sta::scenes] {
+      read_spef -corner $corner $::env(SPEF_FILE)
+    }
+  }
+  proc top_vt_setup_wns {} {
+    return [sta::time_sta_ui [sta::worst_slack_scene [lindex [sta::scenes] 0] max]]
+  }
   # Only a change of flavour (the suffix L, R or SL) is a swap. The
   # resizer's vt_swap also changes sizes (an INVx4 to an INVx5 in a clean
   # rebuild, a BUFx2 hold buffer to a BUFx12f in cpe_top final 10), which
   # would need a reroute: such a cell takes the SL flavour of its own size
   # instead, and the slack is timed again as the database will have it.
-  set resized 0
-  foreach inst [$block getInsts] {
-    if {![dict exists $masters [$inst getName]]} {
-      error "top_eco_vt: [$inst getName] is new"
-    }
-    set old [dict get $masters [$inst getName]]
-    set new [[$inst getMaster] getName]
-    if {$new ne $old && [regsub {_ASAP7_75t_(L|R|SL)$} $new ""] ne [regsub {_ASAP7_75t_(L|R|SL)$} $old ""]} {
-      set own [regsub {_ASAP7_75t_(L|R|SL)$} $old "_ASAP7_75t_SL"]
-      $inst swapMaster [[ord::get_db] findMaster $own]
-      if {$own eq $old} {
-        puts "top_eco_vt: $old to $new on [$inst getName] is not a change of flavour, left as it was"
-      } else {
-        puts "top_eco_vt: $old to $new on [$inst getName] is not a change of flavour, $own instead"
-        incr resized
+  proc top_vt_flavours_only {} {
+    global block masters
+    set resized 0
+    foreach inst [$block getInsts] {
+      if {![dict exists $masters [$inst getName]]} {
+        error "top_eco_vt: [$inst getName] is new"
+      }
+      set old [dict get $masters [$inst getName]]
+      set new [[$inst getMaster] getName]
+      if {$new ne $old && [regsub {_ASAP7_75t_(L|R|SL)$} $new ""] ne [regsub {_ASAP7_75t_(L|R|SL)$} $old ""]} {
+        set own [regsub {_ASAP7_75t_(L|R|SL)$} $old "_ASAP7_75t_SL"]
+        $inst swapMaster [[ord::get_db] findMaster $own]
+        if {$own eq $old} {
+          puts "top_eco_vt: $old to $new on [$inst getName] is not a change of flavour, left as it was"
+        } else {
+          puts "top_eco_vt: $old to $new on [$inst getName] is not a change of flavour, $own instead"
+          incr resized
+        }
       }
     }
+    return $resized
   }
+  set resized 0
+  top_vt_extraction
+  set wns [top_vt_setup_wns]
+  puts [format "top_eco_vt: setup WNS %.1f ps on the extraction before the passes" $wns]
+  for {set pass 1} {$pass <= $vt_passes && ($pass == 1 || $wns < $vt_goal)} {incr pass} {
+    repair_timing -setup -sequence vt_swap -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
+    incr resized [top_vt_flavours_only]
+    top_vt_extraction
+    set previous $wns
+    set wns [top_vt_setup_wns]
+    puts [format "top_eco_vt: pass %d, setup WNS %.1f ps on the extraction" $pass $wns]
+    if {$wns <= $previous + 0.1} {
+      break
+    }
+  }
+  # Launching flops
+  # A path left short after the passes may have no cell left to swap: in
+  # clean_build_4 every data cell from u_vector x[121] to x[99] was SL
+  # already, and its flops were L, which the resizer's swaps leave alone.
+  # The flop that starts such a path takes the SL flavour of its cell if,
+  # timed again on the extraction, the hold slack of the paths that it
+  # starts stays at vt_hold_floor or more at every corner;
+  # otherwise it goes back.
+  set flops 0
+  if {$wns < $vt_goal} {
+    set slow [lindex [sta::scenes] 0]
+    set starts {}
+    foreach path [find_timing_paths -path_delay max -scene $slow -slack_max $vt_goal \
+                    -group_path_count 200 -endpoint_path_count 1] {
+      set start [get_property $path startpoint]
+      if {[get_property $start is_register_clock] && [lsearch $starts [get_full_name $start]] < 0} {
+        lappend starts [get_full_name $start]
+      }
+    }
+    foreach name $starts {
+      set cell [get_cells -of_objects [get_pins $name]]
+      set inst [$block findInst [get_full_name $cell]]
+      set old [[$inst getMaster] getName]
+      if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $old -> stem]} {
+        continue
+      }
+      $inst swapMaster [[ord::get_db] findMaster ${stem}SL]
+      top_vt_extraction
+      set hold 1e9
+      foreach corner [sta::scenes] {
+        foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+          foreach path [find_timing_paths -path_delay min -scene $corner -through $output -group_path_count 1] {
+            set hold [expr {min($hold, [get_property $path slack])}]
+          }
+        }
+      }
+      if {$hold < $vt_hold_floor} {
+        $inst swapMaster [[ord::get_db] findMaster $old]
+        top_vt_extraction
+        puts [format "top_eco_vt: %s left %s, hold slack of its paths %.1f ps as SL" [$inst getName] $old $hold]
+        continue
+      }
+      incr flops
+      puts [format "top_eco_vt: %s takes %sSL, hold slack of its paths %.1f ps" [$inst getName] $stem $hold]
+    }
+  }
+  puts "top_eco_vt: $flops launching flops take the SL flavour"
   top_vt_slack "as written"
   set stream [open $::env(VT_SWAPS) w]
   set swaps 0
