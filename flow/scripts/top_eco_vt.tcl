@@ -161,7 +161,8 @@ if {$::env(VT_PHASE) eq "choose"} {
   # A path left short after the passes may have no cell left to swap: in
   # clean_build_4 every data cell from u_vector x[121] to x[99] was SL
   # already, and its flops were L, which the resizer's swaps leave alone.
-  # The flop that starts such a path takes the SL flavour of its cell if,
+  # The flop that starts such a path (its output pin is the path's
+  # startpoint) takes the SL flavour of its cell if,
   # timed again on the extraction, the hold slack of the paths that it
   # starts stays at vt_hold_floor or more at every corner;
   # otherwise it goes back.
@@ -171,14 +172,15 @@ if {$::env(VT_PHASE) eq "choose"} {
     set starts {}
     foreach path [find_timing_paths -path_delay max -scene $slow -slack_max $vt_goal \
                     -group_path_count 200 -endpoint_path_count 1] {
-      set start [get_property $path startpoint]
-      if {[get_property $start is_register_clock] && [lsearch $starts [get_full_name $start]] < 0} {
-        lappend starts [get_full_name $start]
+      # The startpoint is the flop's output pin, or a port
+      set output [get_property $path startpoint]
+      set start [sta::sta_to_db_pin $output]
+      if {$start ne "NULL" && [string match {*DF*} [[[$start getInst] getMaster] getName]]
+          && ![dict exists $starts [$start getInst]]} {
+        dict set starts [$start getInst] $output
       }
     }
-    foreach name $starts {
-      set cell [get_cells -of_objects [get_pins $name]]
-      set inst [$block findInst [get_full_name $cell]]
+    dict for {inst output} $starts {
       set old [[$inst getMaster] getName]
       if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $old -> stem]} {
         continue
@@ -187,10 +189,8 @@ if {$::env(VT_PHASE) eq "choose"} {
       top_vt_extraction
       set hold 1e9
       foreach corner [sta::scenes] {
-        foreach output [get_pins -of_objects $cell -filter "direction == output"] {
-          foreach path [find_timing_paths -path_delay min -scene $corner -through $output -group_path_count 1] {
-            set hold [expr {min($hold, [get_property $path slack])}]
-          }
+        foreach path [find_timing_paths -path_delay min -scene $corner -through $output -group_path_count 1] {
+          set hold [expr {min($hold, [get_property $path slack])}]
         }
       }
       if {$hold < $vt_hold_floor} {
