@@ -40,7 +40,19 @@ loaded, so that the fast view keeps the fast clock-to-output, and without
 the inputs' driving cells, so that no arc carries the clock port's driver:
 the partition's from its SDC without them, the top's from its func SDC
 with ``set_drive 0`` on every input. The Liberty views list VDD and VSS as
-plain input pins rather than as supply pins. Whether the block is signed
+plain input pins rather than as supply pins.
+
+A Liberty view carries one clock-to-output arc per corner, written from the
+partition's late clock without derates; the level that reads it derates the
+arc as a cell. Hold from a partition output read on the views is therefore
+optimistic by the partition's own early-to-late clock spread and by the clock
+pin's slew in place. On clean_build_4's pair, ``u_chain1/part_l0_re[5]`` into
+``u_spine.u_combiner.part[131]`` arrived at 351.1 ps at FF on the views and
+at 337.2 ps in flat timing (hold +13.4 ps against -0.6 ps); alone, the
+partition's clock reaches that flop at 166.7 ps early and 191.6 ps late at
+FF. The top keeps 30 ps of hold margin against its views for this (flow
+setting ``TOP_ECO_HOLD_MARGIN``), and the flat report in ``flat/`` is the one
+to read for hold across the partition boundary. Whether the block is signed
 off, and the measured figures, are stated in the README and the run records.
 
 Reading the views back
