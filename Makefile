@@ -17,7 +17,7 @@ SIGNOFF = signoff
 SIGNOFF_CORES = 8
 OUT = build/signoff
 
-.PHONY: all bench vectors ci ci-function ci-flow ci-early place implement views signoff clean
+.PHONY: all bench vectors ci ci-function ci-gp ci-gates ci-chain-early ci-top-early place implement views signoff clean
 
 all: bench
 
@@ -28,22 +28,28 @@ vectors:
 	python3 tests/cases/generate.py
 
 # CI
-ci: ci-function ci-flow ci-early
+# Once the partition is placed globally, its CI gates, its early run and the
+# top's early run (which needs the partition placed and its views written)
+# go side by side.
+ci: ci-function ci-gates ci-chain-early ci-top-early
 
 ci-function:
 	$(SIGNOFF) run signoff/cpe_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(OUT)/ci-top-function
 	$(SIGNOFF) run signoff/cpe_chain.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(OUT)/ci-chain-function
 
-ci-flow:
-	$(MAKE) -C flow ci
+ci-gp:
+	$(MAKE) -C flow chain-gp
 
-# The top's early run times the partitions by their views, so the partition
-# is placed and its views written first.
-ci-early: ci-flow
+ci-gates: ci-gp
+	$(MAKE) -C flow ci-gates
+
+ci-chain-early: ci-gp
+	$(SIGNOFF) run signoff/cpe_chain.toml -j $(SIGNOFF_CORES) --early build/cpe_chain/global_placed.odb --out $(OUT)/ci-chain-early
+
+ci-top-early: ci-gp
 	$(MAKE) -C flow chain-place
 	$(MAKE) -C flow chain-abstract
 	$(MAKE) -C flow top-synth
-	$(SIGNOFF) run signoff/cpe_chain.toml -j $(SIGNOFF_CORES) --early build/cpe_chain/global_placed.odb --out $(OUT)/ci-chain-early
 	$(SIGNOFF) run signoff/cpe_top.toml -j $(SIGNOFF_CORES) --early build/cpe_top/synth.v --out $(OUT)/ci-top-early
 
 # Implementation
