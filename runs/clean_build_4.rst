@@ -36,8 +36,8 @@ Top
 The top was rebuilt from synthesis around the new partition views. Its ECO
 rounds and threshold-voltage step ended, in the step's own session on the
 second round's extraction, at +6.2 ps of setup at SS (from -0.6 ps) and
-+12.6 ps of hold at FF, with 125 cells swapped. Sign-off's extraction read
-the spine's CORDIC path 6.8 ps slower than that session:
++12.6 ps of hold at FF, with 125 cells swapped. Sign-off read the spine's
+CORDIC path 6.8 ps slower than that session (see the correction below):
 
 .. code-block:: text
 
@@ -49,6 +49,15 @@ Nearly all of the path's data cells are already of the SL flavour, so the
 threshold-voltage step had little left to swap there; a sizing or useful-skew ECO on the
 routed database, against sign-off's own extraction, was not written in the
 time left.
+
+Correction, from a later reading of the same databases: the two extractions
+are the same. The flow's ``6_final.spef`` and sign-off's ``SS.spef`` differ
+only in their header and in the cell names of the 125 swapped cells, and a
+flow session on the final database with the flow's SPEF read the path at
+-0.578 ps, as sign-off did. None of the path's cells was among the swaps.
+The step's +6.2 ps came from the resizer, which after a swap reads the nets
+beside the swapped cell from the global route. The step now reads the
+extraction again after each pass (commit 9b231d2).
 
 To save time the two sign-off runs ran side by side, and the project's
 checks, the views and the budgets' second reading ran after them with
@@ -120,5 +129,6 @@ those paths (fan-out registers and their buffers) needs its own placement
 bounds before one set of budgets can hold across rebuilds.
 
 The top's sign-off was run again after the partition's, into its own
-folder; at the time of writing it had passed every check it had reached
-but slack (the same -0.6 ps), with drc, levels and goals still running.
+folder. It passed every check it reached but slack (the same -0.6 ps); the
+end of the working session stopped it before drc, levels and goals had
+finished, so no verdict was written.
