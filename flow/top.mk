@@ -103,13 +103,16 @@ $(TOP_RESULTS)/5_7_eco.odb: $(TOP_RESULTS)/5_route.odb $(STAMPS)/top-eco
 	  $(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_7_eco
 
 # The last step swaps threshold voltages only, on the second round's
-# extraction, and writes the database that the flow's final step takes up.
+# extraction: chosen with the resizer, judged and trimmed without it, then
+# made in the database that the flow's final step takes up.
 $(TOP_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/5_7_eco.odb $(STAMPS)/top-vt
 	ODB_FILE=$< SPEF_FILE=$(TOP_OBJECTS)/5_7_eco.spef \
 	  $(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/scripts/top_extract.tcl RUN_LOG_NAME_STEM=5_8_extract
 	VT_PHASE=choose VT_INPUT=$< VT_SWAPS=$(TOP_RESULTS)/5_9_vt_swaps.tsv SPEF_FILE=$(TOP_OBJECTS)/5_7_eco.spef \
 	  $(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/scripts/top_eco_vt.tcl RUN_LOG_NAME_STEM=5_9_eco_vt
-	VT_PHASE=apply VT_INPUT=$< VT_SWAPS=$(TOP_RESULTS)/5_9_vt_swaps.tsv VT_OUTPUT=$@ \
+	VT_PHASE=trim VT_INPUT=$< VT_SWAPS=$(TOP_RESULTS)/5_9_vt_swaps.tsv VT_TRIMMED=$(TOP_RESULTS)/5_9_vt_trimmed.tsv SPEF_FILE=$(TOP_OBJECTS)/5_7_eco.spef \
+	  $(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/scripts/top_eco_vt.tcl RUN_LOG_NAME_STEM=5_9_eco_vt_trim
+	VT_PHASE=apply VT_INPUT=$< VT_SWAPS=$(TOP_RESULTS)/5_9_vt_trimmed.tsv VT_OUTPUT=$@ \
 	  $(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/scripts/top_eco_vt.tcl RUN_LOG_NAME_STEM=5_9_eco_vt_apply
 	cp $(TOP_RESULTS)/5_7_eco.sdc $(TOP_RESULTS)/6_1_fill.sdc
 

@@ -4,7 +4,7 @@
 # swap moves no cell, reroutes no wire, and leaves the extracted parasitics
 # valid. Every rerouted ECO round lost about 20 ps on the paths that its
 # repair had just closed (cpe_top final 5 and 6); this step closes what is
-# left without a reroute. It runs in two sessions:
+# left without a reroute. It runs in three sessions:
 #
 #   VT_PHASE=choose  reads VT_INPUT with the parasitics that top_extract.tcl
 #                    wrote from it (SPEF_FILE) and the SDC afresh, repairs
@@ -12,35 +12,97 @@
 #                    VT_SWAPS. The database of this session is not kept: the
 #                    resizer's swaps mark the cells' nets for the global
 #                    router, which took the detailed wires of 287 nets away.
-#   VT_PHASE=apply   reads VT_INPUT again, makes the listed swaps in the
-#                    database alone, checks that no cell moved or changed
-#                    its footprint, checks that every net keeps its wires,
-#                    and writes VT_OUTPUT.
+#   VT_PHASE=trim    reads VT_INPUT and the extraction again with the swaps
+#                    made in the database alone, where no resizer reads any
+#                    net from the global route, and swaps launching flops and
+#                    the useful-skew pads of the worst paths while that
+#                    helps. Writes every swap to VT_TRIMMED.
+#   VT_PHASE=apply   reads VT_INPUT again, makes the listed swaps (VT_SWAPS)
+#                    in the database alone, checks that no cell moved or
+#                    changed its footprint, checks that every net keeps its
+#                    wires, and writes VT_OUTPUT.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 read_db $::env(VT_INPUT)
 set block [ord::get_db_block]
 
-if {$::env(VT_PHASE) eq "choose"} {
-  source_env_var_if_exists PLATFORM_TCL
-  source $::env(SCRIPTS_DIR)/read_liberty.tcl
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  set ::clock_tree_built 1
-  read_sdc $::env(TOP_SDC_FILE)
+proc top_vt_timing {} {
+  uplevel #0 {
+    source_env_var_if_exists PLATFORM_TCL
+    source $::env(SCRIPTS_DIR)/read_liberty.tcl
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    set ::clock_tree_built 1
+    read_sdc $::env(TOP_SDC_FILE)
+  }
+  top_vt_extraction
+}
+
+proc top_vt_extraction {} {
   foreach corner [sta::scenes] {
     read_spef -corner $corner $::env(SPEF_FILE)
   }
-  proc top_vt_slack {when} {
-    foreach corner [sta::scenes] {
-      puts [format "top_eco_vt: %s %s, setup WNS %.1f ps, hold WNS %.1f ps" $corner $when \
-        [sta::time_sta_ui [sta::worst_slack_scene $corner max]] [sta::time_sta_ui [sta::worst_slack_scene $corner min]]]
-    }
+}
+
+proc top_vt_slack {when} {
+  foreach corner [sta::scenes] {
+    puts [format "top_eco_vt: %s %s, setup WNS %.1f ps, hold WNS %.1f ps" $corner $when \
+      [sta::time_sta_ui [sta::worst_slack_scene $corner max]] [sta::time_sta_ui [sta::worst_slack_scene $corner min]]]
   }
-  top_vt_slack before
+}
+
+proc top_vt_masters {} {
   set masters {}
-  foreach inst [$block getInsts] {
+  foreach inst [[ord::get_db_block] getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
+  return $masters
+}
+
+# Makes the swaps listed in a file in the database alone
+proc top_vt_make_swaps {file} {
+  set block [ord::get_db_block]
+  set stream [open $file]
+  set swaps 0
+  while {[gets $stream line] >= 0} {
+    lassign [split $line "\t"] name old new
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $old} {
+      error "top_eco_vt: $name is not a $old"
+    }
+    set master [[ord::get_db] findMaster $new]
+    set location [$inst getLocation]
+    if {[$master getWidth] != [[$inst getMaster] getWidth] || [$master getHeight] != [[$inst getMaster] getHeight]} {
+      error "top_eco_vt: $new does not have the footprint of $old"
+    }
+    $inst swapMaster $master
+    if {[$inst getLocation] ne $location} {
+      error "top_eco_vt: $name moved"
+    }
+    incr swaps
+  }
+  close $stream
+  return $swaps
+}
+
+proc top_vt_write_swaps {file masters} {
+  set stream [open $file w]
+  set swaps 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set old [dict get $masters [$inst getName]]
+    set new [[$inst getMaster] getName]
+    if {$new ne $old} {
+      puts $stream "[$inst getName]\t$old\t$new"
+      incr swaps
+    }
+  }
+  close $stream
+  return $swaps
+}
+
+if {$::env(VT_PHASE) eq "choose"} {
+  top_vt_timing
+  top_vt_slack before
+  set masters [top_vt_masters]
   # Without the global router in incremental mode the first swap crashes
   # in GlobalRouter::addDirtyNet.
   source $::env(FASTROUTE_TCL)
@@ -94,24 +156,17 @@ if {$::env(VT_PHASE) eq "choose"} {
     incr faster
   }
   puts "top_eco_vt: $faster drivers over [format %.0f $slew_bar] ps of slew take the SL flavour"
-  # Passes of VT swaps, each timed again on the extraction. Settings here
-  # rather than in eco.mk, as spine_offset above: at most vt_passes passes
-  # (the first always) while the slow corner's setup WNS is under vt_goal
-  # ps, and a launching flop (below) keeps SL only with vt_hold_floor ps of
-  # hold or more.
+  # Passes of VT swaps
+  # At most vt_passes passes (the first always) while the setup WNS at SS
+  # that this session reads is under vt_goal ps. Once the resizer has
+  # swapped a cell it reads the nets around it from the global route, and
+  # reading the extraction again does not bring every net back: this
+  # session read +6.2 ps where sign-off read -0.6 ps in clean_build_4, and
+  # +7.3 ps against -2.8 ps in clean_build_5, on paths none of whose cells
+  # it had swapped. Its figures only steer the passes; the trim session
+  # judges the swaps.
   set vt_passes 3
   set vt_goal 3
-  set vt_hold_floor 10
-  # Once the resizer has swapped a cell, it reads the nets around it from
-  # the global route, not from the extraction: in run clean_build_4 this
-  # step read +6.2 ps after its swaps where sign-off read -0.6 ps, on a path
-  # of which no cell had changed. The wires stay as they are, so after each
-  # pass the extraction is read again and the pass judged on it.
-  proc top_vt_extraction {} {
-    foreach corner [sta::scenes] {
-      read_spef -corner $corner $::env(SPEF_FILE)
-    }
-  }
   proc top_vt_setup_wns {} {
     return [sta::time_sta_ui [sta::worst_slack_scene [lindex [sta::scenes] 0] max]]
   }
@@ -145,100 +200,163 @@ if {$::env(VT_PHASE) eq "choose"} {
   set resized 0
   top_vt_extraction
   set wns [top_vt_setup_wns]
-  puts [format "top_eco_vt: setup WNS %.1f ps on the extraction before the passes" $wns]
+  puts [format "top_eco_vt: setup WNS %.1f ps before the passes" $wns]
   for {set pass 1} {$pass <= $vt_passes && ($pass == 1 || $wns < $vt_goal)} {incr pass} {
     repair_timing -setup -sequence vt_swap -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
     incr resized [top_vt_flavours_only]
     top_vt_extraction
     set previous $wns
     set wns [top_vt_setup_wns]
-    puts [format "top_eco_vt: pass %d, setup WNS %.1f ps on the extraction" $pass $wns]
+    puts [format "top_eco_vt: pass %d, setup WNS %.1f ps as this session reads it" $pass $wns]
     if {$wns <= $previous + 0.1} {
       break
     }
   }
-  # Launching flops
-  # A path left short after the passes may have no cell left to swap: in
-  # clean_build_4 every data cell from u_vector x[121] to x[99] was SL
-  # already, and its flops were L, which the resizer's swaps leave alone.
-  # The flop that starts such a path (its output pin is the path's
-  # startpoint) takes the SL flavour of its cell if,
-  # timed again on the extraction, the hold slack of the paths that it
-  # starts stays at vt_hold_floor or more at every corner;
-  # otherwise it goes back.
-  set flops 0
-  if {$wns < $vt_goal} {
-    set slow [lindex [sta::scenes] 0]
-    set starts {}
-    foreach path [find_timing_paths -path_delay max -scene $slow -slack_max $vt_goal \
-                    -group_path_count 200 -endpoint_path_count 1] {
-      # The startpoint is the flop's output pin, or a port
-      set output [get_property $path startpoint]
-      set start [sta::sta_to_db_pin $output]
-      if {$start ne "NULL" && [string match {*DF*} [[[$start getInst] getMaster] getName]]
-          && ![dict exists $starts [$start getInst]]} {
-        dict set starts [$start getInst] $output
-      }
+  set swaps [top_vt_write_swaps $::env(VT_SWAPS) $masters]
+  puts "top_eco_vt: $swaps swaps written to $::env(VT_SWAPS), $resized of them in place of a change of size"
+} elseif {$::env(VT_PHASE) eq "trim"} {
+  set masters [top_vt_masters]
+  puts "top_eco_vt: [top_vt_make_swaps $::env(VT_SWAPS)] swaps of the choosing session made"
+  top_vt_timing
+  top_vt_slack "with the chosen swaps"
+
+  # Launching flops and useful-skew pads
+  # The choosing session's figures are not those of the database: in
+  # clean_build_5 it read +7.3 ps where sign-off read -2.8 ps on
+  # u_vector x[119] -> x[99], none of whose cells it had swapped. This
+  # session times the swaps without the resizer. A path still under
+  # vt_goal ps may have no data cell left to swap (every cell of that path
+  # was SL), so its launching flop may take SL, the pads in front of its
+  # launching flop's leaf buffer SL (the flop clocked earlier), and those
+  # in front of its capturing flop's leaf buffer R (clocked later). Each
+  # swap is timed on the extraction and kept only if it raises the setup
+  # WNS at SS and leaves the hold WNS at every corner at vt_hold_floor ps
+  # or where it was.
+  set vt_goal 3
+  set vt_hold_floor 10
+  # Setup is judged on the paths that start at a register or at a data
+  # input. The flow's SDC leaves scan_en free under a 2 ns bound, which
+  # sign-off's modes hold constant, and its path reads -41.8 ps here.
+  set data_inputs {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni {clk hclk scan_en test_mode}} {
+      lappend data_inputs $port
     }
-    dict for {inst output} $starts {
-      set old [[$inst getMaster] getName]
-      if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $old -> stem]} {
-        continue
-      }
-      $inst swapMaster [[ord::get_db] findMaster ${stem}SL]
-      top_vt_extraction
-      set hold 1e9
-      foreach corner [sta::scenes] {
-        foreach path [find_timing_paths -path_delay min -scene $corner -through $output -group_path_count 1] {
-          set hold [expr {min($hold, [get_property $path slack])}]
+  }
+  # Slack, startpoint and endpoint of the worst such path. A path found
+  # is freed by the next search, so only these are kept.
+  proc top_vt_worst_path {} {
+    global data_inputs
+    set worst {1e9 NULL NULL}
+    foreach from [list [all_registers -clock_pins] $data_inputs] {
+      foreach path [find_timing_paths -path_delay max -scene [lindex [sta::scenes] 0] -from $from \
+                      -group_path_count 1 -sort_by_slack] {
+        set slack [get_property $path slack]
+        if {$slack < [lindex $worst 0]} {
+          set worst [list $slack [sta::sta_to_db_pin [get_property $path startpoint]] \
+                       [sta::sta_to_db_pin [get_property $path endpoint]]]
         }
       }
-      if {$hold < $vt_hold_floor} {
-        $inst swapMaster [[ord::get_db] findMaster $old]
-        top_vt_extraction
-        puts [format "top_eco_vt: %s left %s, hold slack of its paths %.1f ps as SL" [$inst getName] $old $hold]
+    }
+    return $worst
+  }
+  proc top_vt_wns {side} {
+    if {$side eq "max"} {
+      return [lindex [top_vt_worst_path] 0]
+    }
+    set worst 1e9
+    foreach corner [sta::scenes] {
+      set worst [expr {min($worst, [sta::time_sta_ui [sta::worst_slack_scene $corner min]])}]
+    }
+    return $worst
+  }
+  proc top_vt_flavour {inst flavour} {
+    set name [regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] "_ASAP7_75t_$flavour"]
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} {
+      return ""
+    }
+    return $master
+  }
+  # Pads that feed only the leaf buffer of a flop, nearest first
+  proc top_vt_leaf_pads {flop} {
+    set pads {}
+    set iterm [$flop findITerm CLK]
+    while {1} {
+      set driver ""
+      foreach candidate [[$iterm getNet] getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set driver [$candidate getInst]
+        }
+      }
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        break
+      }
+      set name [$driver getName]
+      if {[string match top_clock_pad_* $name]} {
+        lappend pads $driver
+      } elseif {![string match clkbuf_leaf_* $name]} {
+        break
+      }
+      set iterm [$driver findITerm A]
+    }
+    return $pads
+  }
+  set kept 0
+  set tried {}
+  set setup [top_vt_wns max]
+  set hold [top_vt_wns min]
+  puts [format "top_eco_vt: setup WNS %.1f ps at SS from registers and data inputs, hold WNS %.1f ps" $setup $hold]
+  while {$setup < $vt_goal} {
+    lassign [top_vt_worst_path] slack start end
+    set candidates {}
+    if {$start ne "NULL" && [string match {*DF*} [[[$start getInst] getMaster] getName]]} {
+      lappend candidates [list [$start getInst] SL]
+      foreach pad [top_vt_leaf_pads [$start getInst]] {
+        lappend candidates [list $pad SL]
+      }
+    }
+    if {$end ne "NULL" && [string match {*DF*} [[[$end getInst] getMaster] getName]]} {
+      foreach pad [top_vt_leaf_pads [$end getInst]] {
+        lappend candidates [list $pad R]
+      }
+    }
+    set improved 0
+    foreach candidate $candidates {
+      lassign $candidate inst flavour
+      set master [top_vt_flavour $inst $flavour]
+      if {[lsearch $tried "[$inst getName] $flavour"] >= 0 || $master eq "" || $master eq [$inst getMaster]} {
         continue
       }
-      incr flops
-      puts [format "top_eco_vt: %s takes %sSL, hold slack of its paths %.1f ps" [$inst getName] $stem $hold]
+      lappend tried "[$inst getName] $flavour"
+      set old [$inst getMaster]
+      $inst swapMaster $master
+      top_vt_extraction
+      set new_setup [top_vt_wns max]
+      set new_hold [top_vt_wns min]
+      if {$new_setup > $setup + 0.05 && $new_hold >= min($hold, $vt_hold_floor)} {
+        puts [format "top_eco_vt: %s takes %s, setup WNS %.1f -> %.1f ps, hold WNS %.1f -> %.1f ps" \
+          [$inst getName] [$master getName] $setup $new_setup $hold $new_hold]
+        set setup $new_setup
+        set hold $new_hold
+        incr kept
+        set improved 1
+        break
+      }
+      $inst swapMaster $old
+      top_vt_extraction
+      puts [format "top_eco_vt: %s left %s, setup WNS %.1f ps and hold WNS %.1f ps as %s" \
+        [$inst getName] [$old getName] $new_setup $new_hold [$master getName]]
+    }
+    if {!$improved} {
+      break
     }
   }
-  puts "top_eco_vt: $flops launching flops take the SL flavour"
+  puts [format "top_eco_vt: %d launching flops and pads swapped, setup WNS %.1f ps at SS from registers and data inputs" $kept $setup]
   top_vt_slack "as written"
-  set stream [open $::env(VT_SWAPS) w]
-  set swaps 0
-  foreach inst [$block getInsts] {
-    set old [dict get $masters [$inst getName]]
-    set new [[$inst getMaster] getName]
-    if {$new ne $old} {
-      puts $stream "[$inst getName]\t$old\t$new"
-      incr swaps
-    }
-  }
-  close $stream
-  puts "top_eco_vt: $swaps swaps written to $::env(VT_SWAPS), $resized of them in place of a change of size"
+  puts "top_eco_vt: [top_vt_write_swaps $::env(VT_TRIMMED) $masters] swaps written to $::env(VT_TRIMMED)"
 } elseif {$::env(VT_PHASE) eq "apply"} {
-  set db [ord::get_db]
-  set stream [open $::env(VT_SWAPS)]
-  set swaps 0
-  while {[gets $stream line] >= 0} {
-    lassign [split $line "\t"] name old new
-    set inst [$block findInst $name]
-    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $old} {
-      error "top_eco_vt: $name is not a $old"
-    }
-    set master [$db findMaster $new]
-    set location [$inst getLocation]
-    if {[$master getWidth] != [[$inst getMaster] getWidth] || [$master getHeight] != [[$inst getMaster] getHeight]} {
-      error "top_eco_vt: $new does not have the footprint of $old"
-    }
-    $inst swapMaster $master
-    if {[$inst getLocation] ne $location} {
-      error "top_eco_vt: $name moved"
-    }
-    incr swaps
-  }
-  close $stream
+  set swaps [top_vt_make_swaps $::env(VT_SWAPS)]
   set unrouted 0
   foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
@@ -252,5 +370,5 @@ if {$::env(VT_PHASE) eq "choose"} {
   puts "top_eco_vt: $swaps cells swapped to another threshold voltage, every net keeps its wires"
   write_db $::env(VT_OUTPUT)
 } else {
-  error "top_eco_vt: VT_PHASE is choose or apply"
+  error "top_eco_vt: VT_PHASE is choose, trim or apply"
 }
