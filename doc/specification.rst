@@ -744,6 +744,11 @@ RAM clock offset           30 ps at SS             the advance that RAM input ho
 RAM input hold             50 ps                   fakeram typical-only Liberty, an estimate
 hold margin in partition   6 ps                    flat timing reads hold inside a block 4 to
                                                    6 ps worse than the block alone
+RAM clock advance, routed  at most 35 ps at SS     the partition ECO pads a RAM clock until it
+                                                   is within the bound (clean_build_5)
+hold margin at the top     30 ps on the views      a view's clock-to-output comes from the
+                                                   partition's late clock: 14 ps optimistic on
+                                                   a part\_ output in clean_build_4
 hold buffers               a few % of cell area    about 500 RAM inputs per chain with a few
                                                    delay cells each, under the 10% limit
 clock skew                 about 55 ps             25 ps flop spread + 30 ps RAM offset, of 100

@@ -35,3 +35,6 @@ clean_build_3_chain,2026-12-27,cpe_chain,final (SIGNOFF FAIL: slack),3.4,0.0,-0.
 clean_build_3_top,2026-12-27,cpe_top,final (SIGNOFF FAIL: levels),12.7,0.0,12.8,0,0,,36573,9edc77d
 clean_build_4_chain,2026-12-27,cpe_chain,final (SIGNOFF PASS),2.4,0.0,2.8,0,0,10211.2,76515,169c933
 clean_build_4_top,2026-12-27,cpe_top,final (SIGNOFF FAIL: slack; levels and power void),-0.6,-0.6,12.6,0,0,,36432,169c933
+clean_build_5_chain,2026-12-27,cpe_chain,final (SIGNOFF PASS),3.2,0.0,2.8,0,0,10220.9,76648,5c41e6a
+clean_build_5_top,2026-12-27,cpe_top,final (SIGNOFF FAIL: slack),-2.8,-2.8,13.0,0,0,,39566,5c41e6a
+clean_build_5_top_vt_restart,2026-12-27,cpe_top,final (SIGNOFF PASS),3.4,0.0,13.0,0,0,,39566,6bb395d

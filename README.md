@@ -8,66 +8,84 @@ and accumulates a per-PRB covariance of the residual. The `cpe_top` spine
 between them tracks both panels' phases in a coupled second-order loop, adds
 the chains' partials into two layers and carries the host ports.
 
-![cpe_top floorplan](runs/cpe_top_final_13_floorplan.png)
+![cpe_top floorplan](runs/clean_build_5_floorplan.png)
 
-*cpe_top_final_13, 341.1 x 380.7 um: the four partitions with their six RAMs
-each, the spine's cells between them, and the clock (yellow) from the `clk`
-port up the trunk to the centre, through four branches to the partition pins
-and to the spine's root. Drawn by `make -C flow top-floorplan-picture`.*
+*cpe_top of run clean_build_5, 341.1 x 380.7 um: the four partitions with
+their six RAMs each, the spine's cells between them, and the clock (yellow)
+from the `clk` port up the trunk to the centre, through four branches to the
+partition pins and to the spine's root. Drawn by `make -C flow
+top-floorplan-picture`.*
 
 ## Status
 
-The RTL is frozen at commit d1a0706. The last layouts signed off at both
-levels are cpe_chain_final_7 and cpe_top_final_13 (`SIGNOFF PASS`, 27 and 29
-checks, lock included; every project check passed), built stage by stage in
-a kept build folder with the partition's first-cut port budgets. Their
-figures are in `runs/earlier_figures.rst`.
+The design is **not signed off**, and release 1.0 is not made. The last
+`make signoff` from empty build folders (run clean_build_5, two clones, the
+stages on the content of commit 5c41e6a) signed off the partition and missed
+top setup by 2.8 ps; the top's last ECO step was fixed (commit 6bb395d) and
+the run restarted at that step in one clone. The table gives the figures of
+that pair: the partition from the empty-folder run, the top and the flat
+checks from the restart. The RTL is frozen at commit d1a0706.
 
-The partition's port budgets have since been rebudgeted from flat timing of
-those layouts (run partition_rebudget_1), the RAM clock pins run ahead of the flops
-by 30 ps instead of 40, and `make signoff` now also writes and reads back the
-hand-off views and the flat reports. On that flow the design is **not signed
-off**:
-
-| run | commit | cpe_chain | cpe_top |
+| target (Specification) | limit | figure | result |
 |---|---|---|---|
-| clean_build_3: `make signoff` from an empty build folder | 9edc77d | FAIL, hold -0.4 ps at FF on one RAM input (27 other checks pass) | FAIL on `levels` only: setup +12.7 ps, hold +12.8 ps, skew 61.3 ps, drop 1.58% |
-| clean_build_4: the same build folder, restarted at the partition's ECO | 169c933 | **SIGNOFF PASS**, 28 checks: setup +2.4 ps, hold +2.8 ps, utilization 56.24%, 27,154 um2 | FAIL, setup -0.6 ps at SS on one spine CORDIC path; hold +12.6 ps, skew 74.6 ps |
+| setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty, both modes | 0 ps | partition +3.2 ps, top +3.4 ps (sign-off); flat +3.2 ps | met |
+| hold at SS and FF, 10 ps uncertainty | 0 ps | partition +2.8 ps (SS), top +13.0 ps (FF); flat +9.1 ps (FF) | met |
+| port budgets: ingress 650 ps, combined output 450 ps, weight load and readback 500 ps, AHB-Lite 800 ps | as given | sign-off port timing and skew at port registers (top port skew 18.3 ps) | met |
+| partition outline, M1 to M6 | aspect 1.2, 54% utilization | 148.4 x 178.2 um, aspect 1.2009, 56.27% (54 +/- 3) | met |
+| partition area (goal) | 28,900 um2 | 27,154 um2 | met |
+| top area (goal), routing to M7, M8 and M9 for power | 137,500 um2, channels 12 um | 129,865 um2, channels 9.976 um | met |
+| SLVT share | 25% of cells | 18.60% flat (partition 18.68%, top 17.99%)* | met |
+| flat clock insertion, every flop and RAM clock pin | 600 ps | 568.0 ps SS, 352.3 ps FF | met |
+| flat clock skew | 100 ps | **103.2 ps SS**, 61.3 ps FF | **missed** |
+| hold buffers | 10% of cell area | 7.24% flat (partition 7.05%, top 8.82%)* | met |
+| static drop, shared by both levels | 3% per rail (top 2%) | 2.33% worst (top 1.58%, partition 0.75%) | met |
+| sign-off: DRC, LVS, equivalence, crossings, electrical, power grid | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks (partition) and 29 (top); DRC 0 in 273 of the top's 1365 windows | met |
+| scan shift through every chain, four-state reset run | pass | 8 and 9 chains shift; no unknown control output | met |
 
-The partition's miss in clean_build_3 came from its ECO's full reroute after
-a hold repair to 8 ps; the ECO now repairs hold to 15 ps, and clean_build_4's
-partition passes. The top's miss in clean_build_4 is a path that the top's
-last step read at +6.2 ps on the flow's extraction and sign-off at -0.6 ps.
-On clean_build_4's pair the project's flat checks also miss: setup -0.6 ps
-(the same path), hold -0.6 ps at FF on a partition output into the spine,
-and clock skew 113.6 ps at SS, set by a partition RAM whose clock advance
-routing grew to 54.7 ps and the ECO trimmed by one pad only. Every miss
-stands in `signoff/pending`, and the records give the figures of each stage.
+The partition's figures come from the empty-folder run, the top's sign-off
+and the flat figures from the restart at the top's VT step (runs
+clean_build_5, record `runs/clean_build_5.rst`). Flat figures rest on the
+RAMs' typical-only Liberty where a path or clock pin touches a RAM, so
+those are estimates. Figures marked * are of the pair as built; the
+restart changed the flavour of three top cells.
+
+Figures of earlier layouts, and the records of every run, are in `runs/`
+(`runs/earlier_figures.rst`, `runs/runs.csv`).
 
 ## Open
 
-- No `make signoff` from an empty build folder has passed on the current
-  flow, so release 1.0 is not made, and the second empty-folder run that
-  would show the verdicts repeat has not run. Two clones of 9edc77d gave the
-  same figures at every partition stage up to the top's clock tree.
-- cpe_top setup at SS: -0.6 ps in clean_build_4 (above); a sizing or
-  useful-skew step against sign-off's extraction is not written.
-- Each top ECO round routes every data wire again and moves the worst paths
-  by 25 to 55 ps; an attempt to route only the changed nets stopped on 229
-  markers in the spine's hold-buffer strip (run cpe_top_eco_incremental_1).
+- Flat clock skew at SS, 103.2 ps of 100: a weight RAM of `u_chain0`,
+  which the partition's ECO left 25.8 ps ahead of its flops (bound 35 ps),
+  against a flop of `u_chain3` at 568.0 ps. A bound of about 15 ps on the
+  RAM advance in the partition ECO is the next change; it costs RAM input
+  hold buffers and is not run.
+- No `make signoff` from an empty build folder has passed on one commit:
+  clean_build_5's top missed setup by 2.8 ps as built, and passed only
+  after a restart at the fixed VT step (commit 6bb395d). Release 1.0 waits
+  for an empty-folder run of the fixed flow, twice.
+- The top's VT step chooses swaps with the resizer, whose figures are not
+  the database's (it reads nets beside a swapped cell from the global
+  route); a second session without the resizer judges them and swaps
+  launching flops and useful-skew pads (runs/clean_build_5.rst).
+- Each top ECO round routes every data wire again: hold repaired to the
+  30 ps margin came back at 13.0 ps at FF after the second round's reroute.
+  Routing only the changed nets stopped on 229 markers in the spine's
+  hold-buffer strip (run cpe_top_eco_incremental_1).
+- Hold across the partition boundary read on the partition's Liberty views
+  is optimistic by up to 14 ps at FF (one clock-to-output arc per corner,
+  from the late clock); the top keeps 30 ps of hold margin against them,
+  and the flat report is the one to read (Integration notes).
 - The partition budgets' margin (15 ps at SS, 10 ps at FF) is set by the
-  ingress pins' narrow flat window, and the top rebuilt in clean_build_4
-  moved the `wl_`, `cfg_` and `ph_` inputs' outside share by 25 to 72 ps,
-  beyond their budgets (the partition had room, so flat setup held there).
-- The hand-off views of clean_build_4 read back exactly (pins, and the top's
-  worst slacks from its views equal sign-off's); that pair is not signed off.
-- Sign-off's DRC draws a sample of the top's windows (273 of 1365 on
-  cpe_top_final_13).
+  ingress pins' flat window, and a top rebuild moved the `wl_`, `cfg_` and
+  `ph_` outside shares by 25 to 72 ps beyond their budgets (clean_build_4).
+- Sign-off's DRC draws a sample of the top's windows (273 of 1365).
 - The Liberty views list VDD and VSS as plain input pins, not supply pins.
-- The standing-alone SDCs of the partition and the TT files of both levels
+  The standing-alone SDCs of the partition and the TT files of both levels
   are written but not timed back.
-- CI takes 15 to 19 minutes on its own machine (909 to 1132 s in the last
-  four landings); a dry run on this machine beside flow runs took 25 to 33.
+- CI: the partition's gates and both early runs now run side by side after
+  global placement; a dry run on this machine beside two flow runs took
+  1,495 s, and CI on its own machine took 909 to 1,510 s in the last five
+  landings.
 
 ## Tools
 
