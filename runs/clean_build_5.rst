@@ -151,8 +151,26 @@ of ``u_chain0`` (``g_bank[3].u_ram_weight``, 464.7 ps), which the trim left
 ``u_chain3`` at 568.0 ps. The two ends sit in different partitions, so the
 skew adds the RAM's advance, the partition's own flop spread above its mean
 and the spread of the four partitions' clock pins. A bound of about 15 ps
-on the RAM advance in the partition's ECO would bring the skew near 92 ps;
-the hold repair then pads the RAM inputs for the later clock. Not run.
+on the RAM advance would bring the skew near 92 ps, but the ECO's own
+reading of the advance is not the final layout's. Timed again on the
+partition's final extraction (a session on ``6_final.odb`` with its SPEF,
+slow corner, flops' mean 319.8 ps), the RAMs stand:
+
+==========================  ===================  ===============
+RAM clock pin               ECO, after its pads  final layout
+==========================  ===================  ===============
+``g_bank[3].u_ram_weight``  25.8 ps ahead        52.2 ps ahead
+``u_ram_channel``           18.4 ps              45.1 ps
+``u_ram_cov``               14.8 ps              39.8 ps
+``g_bank[0].u_ram_weight``  under 35 ps          20.8 ps
+``g_bank[1].u_ram_weight``  20.3 ps              11.9 ps
+``g_bank[2].u_ram_weight``  17.7 ps              9.8 ps
+==========================  ===================  ===============
+
+The pads are in the final netlist, so the ECO session misjudged the
+arrival by up to 26 ps on three RAMs; its cause is not traced. The trim
+must be judged on the routed database's own extraction, as the top's VT
+trim now is. Not written.
 
 Flat FF hold, -0.6 ps in clean build 4 on a ``part_`` output, is +9.1 ps
 here with the 30 ps hold margin at the top.

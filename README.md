@@ -56,9 +56,10 @@ Figures of earlier layouts, and the records of every run, are in `runs/`
 
 - Flat clock skew at SS, 103.2 ps of 100: a weight RAM of `u_chain0`,
   which the partition's ECO left 25.8 ps ahead of its flops (bound 35 ps),
-  against a flop of `u_chain3` at 568.0 ps. A bound of about 15 ps on the
-  RAM advance in the partition ECO is the next change; it costs RAM input
-  hold buffers and is not run.
+  against a flop of `u_chain3` at 568.0 ps. On the partition's final
+  extraction three RAMs stand 40 to 52 ps ahead of the flops, where the
+  ECO's session had read 15 to 26 ps after padding them: the trim must be
+  judged on the routed layout's own extraction. Not written.
 - No `make signoff` from an empty build folder has passed on one commit:
   clean_build_5's top missed setup by 2.8 ps as built, and passed only
   after a restart at the fixed VT step (commit 6bb395d). Release 1.0 waits
