@@ -134,16 +134,13 @@ flat timing, func and shift, SS          setup +3.2 ps, hold +23.4 ps        PAS
 flat timing, func and shift, FF          hold +9.1 ps                        PASS
 flat clock at SS                         568.0 ps, skew 103.2 ps             FAIL
 flat clock at FF                         352.3 ps, skew 61.3 ps              PASS
-hold buffers                             7.24% flat, 7.05% and 8.82% *                                PASS
-SLVT share                               18.60% flat *                                               PASS
+hold buffers                             7.24% flat, 7.05% and 8.82%                                  PASS
+SLVT share                               18.60% flat, top 18.00%                                     PASS
 outline and channels                     56.27%, aspect 1.2009, 9.976 um     PASS
 shared drop                              2.33% (VDD at u_chain1)             PASS
 four-state reset run, scan shift         as before                           PASS
 every check on its broken input          failed as it must                   PASS
 =======================================  ==================================  ======
-
-Figures marked * are from ``ra``, the pair as built: the restart changed the
-flavour of three top cells and no cell's area.
 
 Flat skew at SS is still over its limit. Its early end is now a weight RAM
 of ``u_chain0`` (``g_bank[3].u_ram_weight``, 464.7 ps), which the trim left

@@ -34,10 +34,10 @@ checks from the restart. The RTL is frozen at commit d1a0706.
 | partition outline, M1 to M6 | aspect 1.2, 54% utilization | 148.4 x 178.2 um, aspect 1.2009, 56.27% (54 +/- 3) | met |
 | partition area (goal) | 28,900 um2 | 27,154 um2 | met |
 | top area (goal), routing to M7, M8 and M9 for power | 137,500 um2, channels 12 um | 129,865 um2, channels 9.976 um | met |
-| SLVT share | 25% of cells | 18.60% flat (partition 18.68%, top 17.99%)* | met |
+| SLVT share | 25% of cells | 18.60% flat (partition 18.68%, top 18.00%) | met |
 | flat clock insertion, every flop and RAM clock pin | 600 ps | 568.0 ps SS, 352.3 ps FF | met |
 | flat clock skew | 100 ps | **103.2 ps SS**, 61.3 ps FF | **missed** |
-| hold buffers | 10% of cell area | 7.24% flat (partition 7.05%, top 8.82%)* | met |
+| hold buffers | 10% of cell area | 7.24% flat (partition 7.05%, top 8.82%) | met |
 | static drop, shared by both levels | 3% per rail (top 2%) | 2.33% worst (top 1.58%, partition 0.75%) | met |
 | sign-off: DRC, LVS, equivalence, crossings, electrical, power grid | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks (partition) and 29 (top); DRC 0 in 273 of the top's 1365 windows | met |
 | scan shift through every chain, four-state reset run | pass | 8 and 9 chains shift; no unknown control output | met |
@@ -46,8 +46,7 @@ The partition's figures come from the empty-folder run, the top's sign-off
 and the flat figures from the restart at the top's VT step (runs
 clean_build_5, record `runs/clean_build_5.rst`). Flat figures rest on the
 RAMs' typical-only Liberty where a path or clock pin touches a RAM, so
-those are estimates. Figures marked * are of the pair as built; the
-restart changed the flavour of three top cells.
+those are estimates.
 
 Figures of earlier layouts, and the records of every run, are in `runs/`
 (`runs/earlier_figures.rst`, `runs/runs.csv`).
