@@ -127,17 +127,43 @@ proc eco_destroy_wires {nets} {
 # New and resized cells keep one free site on either side. Placed against
 # an untouched flop, a hold buffer took the only access point of its SE pin
 # and the router stopped there (DRT-1231).
+#
+# Every other placed cell is locked while the legalizer runs, so that only
+# new, resized and script-moved cells move. Left free, the legalizer moved
+# 167 clock cells of the partition by a site or a row (run clean_build_5);
+# each moved cell's nets are routed again, and the 250 um RAM clock branch,
+# whose load chain_clock_pad_913 moved one row, came back 25 ps faster. The
+# RAM trim above had been judged on the old wire: g_bank[3]'s weight RAM
+# stood 52.2 ps ahead of the flops on the final extraction where the round
+# had read 25.8 ps, and set the flat skew at SS.
 proc eco_legalize {} {
   set padded 0
+  set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![dict exists $::eco_placements $inst]
-        || [lindex [dict get $::eco_placements $inst] 1] ne [[$inst getMaster] getName]} {
+    set new [expr {![dict exists $::eco_placements $inst]}]
+    if {$new || [lindex [dict get $::eco_placements $inst] 1] ne [[$inst getMaster] getName]} {
       dpl::set_padding_inst $inst 1 1
       incr padded
+    } elseif {[lindex [dict get $::eco_placements $inst] 0] eq [$inst getLocation]
+              && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-  puts "$::eco_tag: $padded new or resized cells legalized with a free site on either side"
+  puts "$::eco_tag: $padded new or resized cells legalized with a free site on either side, [llength $locked] cells locked"
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set moved 0
+  foreach inst $locked {
+    if {[lindex [dict get $::eco_placements $inst] 0] ne [$inst getLocation]} {
+      incr moved
+    }
+  }
+  if {$moved} {
+    error "$::eco_tag: legalization moved $moved locked cells"
+  }
 }
 
 # Routing
