@@ -15,8 +15,14 @@
 # (run cpe_chain_eco_4) left one product gate unpadded and 6 ps short of
 # setup.
 export CHAIN_ECO_SETUP_MARGIN = 8
-# Slew and capacitance are repaired 10% below their limits first.
-export CHAIN_ECO_SLEW_MARGIN = 10
+# Slew is repaired 30% below its limit first, capacitance 10%. The round
+# routes every data wire again, and between two such routes of the same
+# database a net's capacitance moved by up to 68% (one in a thousand nets
+# over 8 fF by 50%, one in a hundred by 22%): u_load's wl_data_q[22] scan
+# hop of 100 um, repaired to 10% below, read 240.7 ps at its SI pin in one
+# route and 338.2 ps in the next (limit 320; runs clean_build_5 and 6).
+export CHAIN_ECO_SLEW_MARGIN = 30
+export CHAIN_ECO_CAP_MARGIN = 10
 export CHAIN_ECO_HOLD_MARGIN = 15
 export CHAIN_ECO_PORT_BUFFER = BUFx4_ASAP7_75t_L
 export CHAIN_ECO_SKEW_BELOW = 5

@@ -109,12 +109,12 @@ dict for {tap sinks} $gate_sinks {
 puts "chain_eco: $::chain_pad_count clock pads added"
 
 # Slew, setup and hold repair
-# Slew and capacitance keep CHAIN_ECO_SLEW_MARGIN percent below their
-# limits on the extracted parasitics: the placement estimates had left an
+# Slew and capacitance keep CHAIN_ECO_SLEW_MARGIN and CHAIN_ECO_CAP_MARGIN
+# percent below their limits on the extracted parasitics: the placement estimates had left an
 # AND3x1 driving three clock-gate enables 90 um away, which sign-off read at
 # 349 ps against 320 at SS (cpe_chain_final_6, first sign-off run).
 set_dont_use $::env(DONT_USE_CELLS)
-repair_design -slew_margin $::env(CHAIN_ECO_SLEW_MARGIN) -cap_margin $::env(CHAIN_ECO_SLEW_MARGIN) -verbose
+repair_design -slew_margin $::env(CHAIN_ECO_SLEW_MARGIN) -cap_margin $::env(CHAIN_ECO_CAP_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(CHAIN_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -setup_margin 0 -hold_margin $::env(CHAIN_ECO_HOLD_MARGIN) -verbose
 
