@@ -8,9 +8,9 @@ and accumulates a per-PRB covariance of the residual. The `cpe_top` spine
 between them tracks both panels' phases in a coupled second-order loop, adds
 the chains' partials into two layers and carries the host ports.
 
-![cpe_top floorplan](runs/clean_build_5_floorplan.png)
+![cpe_top floorplan](runs/clean_build_6_floorplan.png)
 
-*cpe_top of run clean_build_5, 341.1 x 380.7 um: the four partitions with
+*cpe_top of run clean_build_6, 341.1 x 380.7 um: the four partitions with
 their six RAMs each, the spine's cells between them, and the clock (yellow)
 from the `clk` port up the trunk to the centre, through four branches to the
 partition pins and to the spine's root. Drawn by `make -C flow
@@ -19,58 +19,59 @@ top-floorplan-picture`.*
 ## Status
 
 The design is **not signed off**, and release 1.0 is not made. The last
-`make signoff` from empty build folders (run clean_build_5, two clones, the
-stages on the content of commit 5c41e6a) signed off the partition and missed
-top setup by 2.8 ps; the top's last ECO step was fixed (commit 6bb395d) and
-the run restarted at that step in one clone. The table gives the figures of
-that pair: the partition from the empty-folder run, the top and the flat
-checks from the restart. The RTL is frozen at commit d1a0706.
+`make signoff` from empty build folders (run clean_build_6, two clones, the
+stages on the content of commit 8962066, the same figures in both) signed
+off the partition and missed top setup by 24.6 ps on one path: the reset
+input `rst_n` into the first stage of its synchroniser, whose `func` budget
+the flow does not see (Open). Flat clock skew, the miss of clean_build_5,
+now passes. The table gives clean_build_6's figures. The RTL is frozen at
+commit d1a0706.
 
 | target (Specification) | limit | figure | result |
 |---|---|---|---|
-| setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty, both modes | 0 ps | partition +3.2 ps, top +3.4 ps (sign-off); flat +3.2 ps | met |
-| hold at SS and FF, 10 ps uncertainty | 0 ps | partition +2.8 ps (SS), top +13.0 ps (FF); flat +9.1 ps (FF) | met |
-| port budgets: ingress 650 ps, combined output 450 ps, weight load and readback 500 ps, AHB-Lite 800 ps | as given | sign-off port timing and skew at port registers (top port skew 18.3 ps) | met |
-| partition outline, M1 to M6 | aspect 1.2, 54% utilization | 148.4 x 178.2 um, aspect 1.2009, 56.27% (54 +/- 3) | met |
+| setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty, both modes | 0 ps | partition +8.2 ps; top **-24.6 ps** (`rst_n` into its synchroniser, `func`), next endpoint +5.6 ps (`u_vector` x[120] to x[99]); flat -24.6 ps (the same path), next +5.3 ps (`rx2_data[17]` into `u_chain2`) | **missed** |
+| hold at SS and FF, 10 ps uncertainty | 0 ps | partition +9.2 ps (FF), top +17.7 ps (FF); flat +9.2 ps (SS +18.0 ps) (FF) | met |
+| port budgets: ingress 650 ps, combined output 450 ps, weight load and readback 500 ps, AHB-Lite 800 ps | as given | sign-off port timing and skew at port registers (partition port skew 13.3 ps, top 33.5 ps) | met |
+| partition outline, M1 to M6 | aspect 1.2, 54% utilization | 148.4 x 178.2 um, aspect 1.2009, 56.30% (54 +/- 3) | met |
 | partition area (goal) | 28,900 um2 | 27,154 um2 | met |
 | top area (goal), routing to M7, M8 and M9 for power | 137,500 um2, channels 12 um | 129,865 um2, channels 9.976 um | met |
-| SLVT share | 25% of cells | 18.60% flat (partition 18.68%, top 18.00%) | met |
-| flat clock insertion, every flop and RAM clock pin | 600 ps | 568.0 ps SS, 352.3 ps FF | met |
-| flat clock skew | 100 ps | **103.2 ps SS**, 61.3 ps FF | **missed** |
-| hold buffers | 10% of cell area | 7.24% flat (partition 7.05%, top 8.82%) | met |
-| static drop, shared by both levels | 3% per rail (top 2%) | 2.33% worst (top 1.58%, partition 0.75%) | met |
-| sign-off: DRC, LVS, equivalence, crossings, electrical, power grid | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks (partition) and 29 (top); DRC 0 in 273 of the top's 1365 windows | met |
-| scan shift through every chain, four-state reset run | pass | 8 and 9 chains shift; no unknown control output | met |
+| SLVT share | 25% of cells | 18.50% flat (partition 18.67%, top 17.13%) | met |
+| flat clock insertion, every flop and RAM clock pin | 600 ps | 570.7 ps SS, 353.3 ps FF | met |
+| flat clock skew | 100 ps | 76.8 ps SS, 56.4 ps FF | met |
+| hold buffers | 10% of cell area | 7.19% flat (partition 7.04%, top 8.41%) | met |
+| static drop, shared by both levels | 3% per rail (top 2%) | 2.34% worst, VDD at `u_chain1` (top 1.58%, partition 0.76%) | met |
+| sign-off: DRC, LVS, equivalence, crossings, electrical, power grid | `SIGNOFF PASS` | partition `SIGNOFF PASS` (28 checks); top `SIGNOFF FAIL` on `slack` alone, its other 28 checks pass; DRC 0 in 273 of the top's 1365 windows | **missed** |
+| scan shift through every chain, four-state reset run | pass | 8 chains of the partition and 9 of the top shift as stitched; no unknown control output after reset | met |
 
-The partition's figures come from the empty-folder run, the top's sign-off
-and the flat figures from the restart at the top's VT step (runs
-clean_build_5, record `runs/clean_build_5.rst`). Flat figures rest on the
-RAMs' typical-only Liberty where a path or clock pin touches a RAM, so
-those are estimates.
+The figures come from clone `rd` of run clean_build_6 (record
+`runs/clean_build_6.rst`); clone `re` gave the same verdicts and figures.
+Flat figures rest on the RAMs' typical-only Liberty where a path or clock
+pin touches a RAM, so those are estimates.
 
 Figures of earlier layouts, and the records of every run, are in `runs/`
 (`runs/earlier_figures.rst`, `runs/runs.csv`).
 
 ## Open
 
-- Flat clock skew at SS, 103.2 ps of 100: a weight RAM of `u_chain0`,
-  which the partition's ECO left 25.8 ps ahead of its flops (bound 35 ps),
-  against a flop of `u_chain3` at 568.0 ps. On the partition's final
-  extraction three RAMs stand 40 to 52 ps ahead of the flops, where the
-  ECO's session had read 15 to 26 ps after padding them: the trim must be
-  judged on the routed layout's own extraction. Not written.
-- No `make signoff` from an empty build folder has passed on one commit:
-  clean_build_5's top missed setup by 2.8 ps as built, and passed only
-  after a restart at the fixed VT step (commit 6bb395d). Release 1.0 waits
-  for an empty-folder run of the fixed flow, twice.
-- The top's VT step chooses swaps with the resizer, whose figures are not
-  the database's (it reads nets beside a swapped cell from the global
-  route); a second session without the resizer judges them and swaps
-  launching flops and useful-skew pads (runs/clean_build_5.rst).
-- Each top ECO round routes every data wire again: hold repaired to the
-  30 ps margin came back at 13.0 ps at FF after the second round's reroute.
-  Routing only the changed nets stopped on 229 markers in the spine's
-  hold-buffer strip (run cpe_top_eco_incremental_1).
+- Top setup at SS in `func`, -24.6 ps: `rst_n` has a 500 ps budget into
+  the first stage of its synchroniser, counted from the ideal edge, and
+  the path carries six hold buffers that serve the `shift` hold of the
+  reset bypass on the same trunk (the endpoint itself has 170.9 ps of hold
+  slack at FF). The flow's SDC bounds `rst_n` at 1.5 ns for both modes and
+  leaves `func`'s 500 ps to sign-off, so no repair sees it. A bound for that
+  path in the flow's SDC did not take effect in a first timing session on
+  the final database; not solved.
+- No `make signoff` from an empty build folder has passed on one commit,
+  so release 1.0 waits: clean_build_6 fails on the path above.
+- Each top ECO round still routes every data wire again. Since commit
+  72cdd20 the legalizer moves only new and resized cells, so clock wires
+  stay (the partition's RAM clock trim now holds to 1 ps on the final
+  layout), but the top's second round started 57.8 ps short of setup
+  after the first had repaired to a 20 ps margin, and the VT step closed
+  the difference. Routing only the changed nets stopped on 229 markers in
+  the spine's hold-buffer strip (run cpe_top_eco_incremental_1).
+- The partition ECO repairs slew 30% below the limit because its full
+  reroute moves net capacitance by up to 68% (clean_build_6 record).
 - Hold across the partition boundary read on the partition's Liberty views
   is optimistic by up to 14 ps at FF (one clock-to-output arc per corner,
   from the late clock); the top keeps 30 ps of hold margin against them,
@@ -82,10 +83,10 @@ Figures of earlier layouts, and the records of every run, are in `runs/`
 - The Liberty views list VDD and VSS as plain input pins, not supply pins.
   The standing-alone SDCs of the partition and the TT files of both levels
   are written but not timed back.
-- CI: the partition's gates and both early runs now run side by side after
-  global placement; a dry run on this machine beside two flow runs took
-  1,495 s, and CI on its own machine took 909 to 1,510 s in the last five
-  landings.
+- CI took 1,437 s at the last landing (target about 20 minutes); the
+  partition's gates and both early runs go side by side after global
+  placement, and the critical path is the partition's synthesis,
+  placement and views ahead of the top's synthesis.
 
 ## Tools
 
