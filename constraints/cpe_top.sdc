@@ -134,7 +134,25 @@ if {$mode eq "func"} {
 } elseif {$mode eq "flow"} {
   # In the flow the bound keeps the clock latency at both ends, and it is
   # 1.5 ns, since it also covers the shift paths through the bypass to every
-  # reset register. func's 500 ps into the synchroniser is left to sign-off.
+  # reset register.
   set_max_delay 1500 -from [get_ports rst_n] \
     -comment "rst_n bound in the flow, func and shift paths together"
+  # func's 500 ps into the synchroniser's first stage, counted from the
+  # ideal edge as func counts it: a virtual clock launches rst_n at the
+  # edge, and the path to that one pin is bounded at 1 ns without clock
+  # latency. Left to sign-off, the flow's hold repair put six buffers for
+  # the bypass's shift hold on the shared trunk and func missed by 24.6 ps
+  # (run clean_build_6). The same path launched by clk is taken out of
+  # setup only: under the 1.5 ns bound its slack is 1000 + (capture
+  # latency - reference latency) - path - setup, under this one 500 - path
+  # - setup, which is smaller whenever the two latencies differ by less
+  # than 500 ps, so the check kept is always the tighter one. Timed on
+  # clean_build_6's top, this reads the -24.6 ps that sign-off reads.
+  set sync_first [get_pins {u_spine.u_reset.u_reset_sync.stage\[0\]$_DFF_P_/D}]
+  create_clock -name rst_n_edge -period $clk_period
+  set_input_delay -max 500 -clock rst_n_edge -add_delay [get_ports rst_n]
+  set_false_path -setup -from [get_clocks clk] -through [get_ports rst_n] -to $sync_first \
+    -comment "replaced by the tighter bound from rst_n_edge below"
+  set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n] -to $sync_first \
+    -comment "func's 500 ps into the synchroniser, from the ideal edge"
 }

@@ -157,11 +157,19 @@ the reset bypass to the spine's registers, whose ``shift`` hold they
 serve. The flow's SDC bounds ``rst_n`` at 1.5 ns from the mean arrival
 for ``func`` and ``shift`` together and leaves ``func``'s 500 ps into the
 synchroniser to sign-off, so neither the repair after the tree nor the
-ECO saw what the buffers cost there. A bound for that one path in the
-flow's SDC, written as ``set_max_delay`` of 1 ns plus the mean arrival with
-``-ignore_clock_latency``, was tried in a timing session on the final
-database and did not take effect there (the path still read the 1.5 ns
-bound); the cause was not found, and the SDC is unchanged.
+ECO saw what the buffers cost there. A first trial of a bound for that path did not take effect because the
+test session read the flow's own SDC (the back end exports its name). Read
+from its own file, the bound now in ``constraints/cpe_top.sdc`` (flow mode)
+reads the -24.6 ps that sign-off reads, on clean build 6's final database
+with its extraction, and leaves every other slack as it was (next setup
++5.6 ps at SS, hold +17.7 ps at FF): a virtual clock launches ``rst_n`` at
+the ideal edge with func's 500 ps, the path to the synchroniser's first
+stage is bounded at 1 ns without clock latency, and the same path launched
+by ``clk`` is taken out of setup only, since the bound kept is always the
+tighter of the two (the derivation is in the SDC). It has not been through
+the flow: the repair after the tree and the ECO rounds should now keep
+hold buffers for the bypass off that path and repair its setup, which the
+next empty-folder run must show.
 
 Top sign-off figures (``rd``; ``re`` the same):
 

@@ -23,7 +23,7 @@ The design is **not signed off**, and release 1.0 is not made. The last
 stages on the content of commit 8962066, the same figures in both) signed
 off the partition and missed top setup by 24.6 ps on one path: the reset
 input `rst_n` into the first stage of its synchroniser, whose `func` budget
-the flow does not see (Open). Flat clock skew, the miss of clean_build_5,
+the flow did not see (Open). Flat clock skew, the miss of clean_build_5,
 now passes. The table gives clean_build_6's figures. The RTL is frozen at
 commit d1a0706.
 
@@ -57,10 +57,11 @@ Figures of earlier layouts, and the records of every run, are in `runs/`
   the first stage of its synchroniser, counted from the ideal edge, and
   the path carries six hold buffers that serve the `shift` hold of the
   reset bypass on the same trunk (the endpoint itself has 170.9 ps of hold
-  slack at FF). The flow's SDC bounds `rst_n` at 1.5 ns for both modes and
-  leaves `func`'s 500 ps to sign-off, so no repair sees it. A bound for that
-  path in the flow's SDC did not take effect in a first timing session on
-  the final database; not solved.
+  slack at FF). The flow's SDC left that budget to sign-off, so no repair
+  saw it. The flow's SDC now carries it (a virtual clock at the ideal edge
+  and a 1 ns bound without latency into that pin), which, timed on
+  clean_build_6's final database, reads sign-off's -24.6 ps; it has not
+  yet been through the flow.
 - No `make signoff` from an empty build folder has passed on one commit,
   so release 1.0 waits: clean_build_6 fails on the path above.
 - Each top ECO round still routes every data wire again. Since commit
