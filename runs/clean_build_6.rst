@@ -7,7 +7,8 @@ commit 72cdd20 (ECO legalization locks every unchanged cell). Both were
 moved to 8962066 (partition ECO repairs slew 30% below its limit) at 14:27,
 while the partition was in global routing; the stamps hash a stage's input
 files when the stage starts, so every stage ran on the content of 8962066.
-Later commits change records and documents only.
+Later commits change records and documents, and (4599382) the flow-mode part
+of the top SDC that the run called for; the run did not use it.
 
 Why the partition's RAM trim was misjudged (clean build 5)
 ----------------------------------------------------------
@@ -231,3 +232,20 @@ SS. This run's first top ECO round inserted 4,614 hold buffers against
 clean build 5's 1,830 (it started at -0.1 ps of hold at FF against +3.3 ps,
 on the partition's new views), three of them on this trunk; why the round
 needed two and a half times as many was not traced.
+
+Views
+-----
+
+``make views`` in ``make signoff`` (``rd``) wrote both levels' views and read
+them back in fresh ``sta`` sessions: the pins agree name by name (partition
+382 signal pins, top 463, in LEF, Liberty and netlist, with VDD and VSS in
+LEF and Liberty), and the top timed from the views alone matches sign-off
+in all eight readings, including the failing path:
+
+.. code-block:: text
+
+   views_readback: cpe_top func SS setup worst slack -24.644 ps from the views, -24.644 ps at sign-off, -0.000 ps
+   views_readback: cpe_top func SS hold worst slack 42.340 ps from the views, 42.340 ps at sign-off, -0.000 ps
+   views_readback: cpe_top shift SS setup worst slack 526.637 ps from the views, 526.637 ps at sign-off, -0.000 ps
+   views_readback: cpe_top func FF hold worst slack 17.679 ps from the views, 17.679 ps at sign-off, -0.000 ps
+   views_readback: cpe_top shift FF hold worst slack 17.679 ps from the views, 17.679 ps at sign-off, -0.000 ps
