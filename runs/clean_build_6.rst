@@ -249,3 +249,7 @@ in all eight readings, including the failing path:
    views_readback: cpe_top shift SS setup worst slack 526.637 ps from the views, 526.637 ps at sign-off, -0.000 ps
    views_readback: cpe_top func FF hold worst slack 17.679 ps from the views, 17.679 ps at sign-off, -0.000 ps
    views_readback: cpe_top shift FF hold worst slack 17.679 ps from the views, 17.679 ps at sign-off, -0.000 ps
+
+``make views-check-bad`` then failed the read-back on each of its three broken
+views, as it must, and ``make signoff`` ended with status 2 (the top's
+``slack`` and the flat timing check).
