@@ -5,8 +5,8 @@ Integration notes
 It takes the four receive chains' tones from the FFT buffer, removes each
 panel's common phase, and sends two combined layers to the demapper. Inside
 are four hardened ``cpe_chain`` partitions and a vertical spine of top-level
-logic. The block is 341.1 x 380.7 um (run cpe_top_final_13), has one main clock at 1.0 GHz, one
-fabric clock for its AHB-Lite registers, and a single supply. Its ports and
+logic. The block is 341.1 x 380.7 um (release 1.0, run clean_build_7), has one main
+clock at 1.0 GHz, one fabric clock for its AHB-Lite registers, and a single supply. Its ports and
 registers are defined in the Interface document.
 
 Figures that rest on the RAMs' typical-only Liberty are marked as estimates
@@ -69,8 +69,8 @@ libraries and the views loaded (``scripts/views_readback.tcl``):
 * It times the top from its netlist, its SPEF, the partition's Liberty
   views and the standing-alone SDC, in both modes at SS and FF, and
   compares the worst setup and hold slack with the sign-off run's. It fails
-  if they differ by more than 1 ps. On cpe_top_final_13 all eight agreed to
-  the picosecond.
+  if they differ by more than 1 ps. In release 1.0 (run clean_build_7) all
+  eight agreed to 0.000 ps.
 
 ``make -C flow views-check-bad`` runs the same script on a LEF with one pin
 renamed, an SDC with one budget changed and a SPEF without one net, and
@@ -83,9 +83,9 @@ Clocks and resets
 =============  ==========================  ==================  ==============================================
 port           timing                      edge                notes
 =============  ==========================  ==================  ==============================================
-``clk``        1.0 GHz                     south end of spine  mean insertion to the top's registers 495.7 ps
-                                                               at SS and 300.0 ps at FF, latest flop 572.2 ps
-                                                               at SS (cpe_top_final_13; plan 380 ps)
+``clk``        1.0 GHz                     south end of spine  mean insertion to the top's registers 495.9 ps
+                                                               at SS and 299.6 ps at FF, latest flop 570.7 ps
+                                                               at SS, flat (clean_build_7; plan 380 ps)
 ``rst_n``      asserted asynchronously     south end of spine  released through a synchroniser inside
 ``hclk``       500 MHz, asynchronous to    north end           small tree at the north end
                ``clk``
@@ -112,8 +112,8 @@ In the project's SDC the reference is a register clock pin near the mean
 (``-reference_pin``), found on the layout by sign-off's helper. The
 standing-alone SDC in the views writes that arrival as a number instead, in
 one file for each mode and corner, because it differs by corner (495.7 ps
-at SS, 371.3 ps at TT, 300.0 ps at FF on cpe_top_final_13, the mean of the
-registers). Under OCV derates a ``-max`` delay counts from the reference's
+at SS, 371.1 ps at TT, 299.6 ps at FF in release 1.0, run clean_build_7,
+the mean of the registers). Under OCV derates a ``-max`` delay counts from the reference's
 late arrival and a ``-min`` delay from its early one, so each file adds the
 late arrival to every input's maximum, the early one to every minimum, and
 takes them from the outputs' delays. The head of each file gives the mean,
@@ -210,11 +210,23 @@ ports' own 3 ns budget, the lockup latches, which open half a period late,
 and the top's ``scan_out`` ports. ``make rebudget`` reads the same figures
 from any pair of final layouts, and the release run does so on its own.
 
+On release 1.0's own layouts (run clean_build_7) every measured minimum
+stands above its budget, but eight maxima exceed the budgets above: ``rx_``
+732.4 ps (9.4 over), ``cfg_`` 394.9 (38.9), ``ph_`` 371.3 (43.3), ``wl_``
+inputs 308.7 (43.7), ``cr_`` inputs 256.2 (6.2), ``rst_n`` 565.4 (53.4),
+``cr_`` outputs 97.1 (1.1) and ``st_`` outputs 76.1 (11.1). Flat timing of
+that pair passes in both modes at SS and FF, so the partition's paths
+behind those pins have the room, but the 15 ps margin is smaller than what
+a new top layout moves the outside shares (16 to 69 ps between
+cpe_top_final_13 and release 1.0). The budgets serve the partition's own
+sign-off; across the boundary the flat reports in ``flat/`` are the bound.
+
 Floorplan and surroundings
 --------------------------
 
-The block is 341.1 x 380.7 um (run cpe_top_final_13). The spine runs north to south through its middle, with panel A's
-chains north and panel B's south.
+The block is 341.1 x 380.7 um (release 1.0, run clean_build_7). The spine runs
+north to south through its middle, with panel A's chains north and panel B's
+south.
 
 =====================  ========================================================
 edge                   ports

@@ -626,7 +626,9 @@ cpe_top_final_12 and cpe_top_final_13, closed that window: the partition's
 global route ended 9.9 ps short of hold at an ``rx_`` pin register, which
 its repair left, and 19.0 ps short of setup (run partition_rebudget_1).
 A top rebuild that moves a boundary path by more than the margin shows up
-in the flat checks.
+in the flat checks. Release 1.0's layouts (run clean_build_7) moved eight
+maxima past their budgets, by 1.1 to 53.4 ps (Integration notes, section
+Partition budgets), and its flat checks passed.
 
 ==========  =========  ========  ========  ==========  ==========  ======================================
 pin group   direction  func max  func min  shift max   shift min   top register or port at the far end
@@ -773,3 +775,17 @@ cpe_top_final_5), and its last setup miss, a CORDIC path into the vectoring
 stage, was closed by useful-skew pads and threshold-voltage swaps in its ECO
 (run cpe_top_final_7). A later change to ``rtl/`` needs a reason from a report, a review finding or a
 failing test, and its run record names that reason.
+
+Release status
+--------------
+
+Release 1.0 is the design of commit d046b84. Its run, clean_build_7, was a
+``make signoff`` of that commit from empty build folders in two clones, with
+the same logs, verdicts and figures in both: ``SIGNOFF PASS`` for
+``cpe_chain`` (28 checks) and for ``cpe_top`` (29 checks), every project
+check passing and every check failing on its broken input. Its main figures:
+setup +8.2 ps in the partition, +5.6 ps at the top and +5.3 ps flat (SS);
+hold +9.2 ps flat at FF; flat clock insertion 570.7 ps and skew 76.8 ps at
+SS (353.3 and 56.4 ps at FF); hold buffers 7.19% and SLVT 18.50% of the
+flat design; shared static drop 2.34%. The run record and the README give
+the rest, and the README lists what is open.

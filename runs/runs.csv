@@ -40,3 +40,5 @@ clean_build_5_top,2026-12-27,cpe_top,final (SIGNOFF FAIL: slack),-2.8,-2.8,13.0,
 clean_build_5_top_vt_restart,2026-12-27,cpe_top,final (SIGNOFF PASS),3.4,0.0,13.0,0,0,,39566,6bb395d
 clean_build_6_chain,2026-12-27,cpe_chain,final (SIGNOFF PASS),8.2,0.0,9.2,0,0,10228.9,76687,8962066
 clean_build_6_top,2026-12-27,cpe_top,final (SIGNOFF FAIL: slack),-24.6,-24.6,17.7,0,0,4785.2,39328,8962066
+clean_build_7_chain,2026-12-27,cpe_chain,final (SIGNOFF PASS),8.2,0.0,9.2,0,0,10228.9,76687,d046b84
+clean_build_7_top,2026-12-27,cpe_top,final (SIGNOFF PASS),5.6,0.0,17.7,0,0,4785.2,39328,d046b84

@@ -30,7 +30,7 @@ cpe_top,hold_slack_ns,0.017679
 cpe_top,max_delays_ns,1
 cpe_top,period_ns,1
 cpe_top,power_mw,236.94
-cpe_top,setup_slack_ns,-0.024644
+cpe_top,setup_slack_ns,0.00564
 cpe_top,synth_cells,28371
 cpe_top,timed_endpoints,14969
 cpe_top,wire_length_um,255845
