@@ -21,10 +21,11 @@ flow top-floorplan-picture`.*
 **Release 1.0 is signed off.** It is the design of commit d046b84: run
 clean_build_7, a `make signoff` of that commit from empty build folders in
 two clones, gave `SIGNOFF PASS` for `cpe_chain` (28 checks) and for
-`cpe_top` (29 checks), passed every project check, and failed every check
-on its broken input, with the same logs, verdicts and figures in both
-clones (record `runs/clean_build_7.rst`). The commits after d046b84 add
-records and documents only. The RTL is frozen at commit d1a0706.
+`cpe_top` (29 checks), passed every project check, and failed every check on
+its broken input, with the same logs, verdicts and figures in both clones
+(record `runs/clean_build_7.rst`). The commits after d046b84 change only
+records, documents and the list of open sign-off items, which is now empty.
+The RTL is frozen at commit d1a0706.
 
 | target (Specification) | limit | release 1.0 (run clean_build_7, commit d046b84) | result |
 |---|---|---|---|
