@@ -34,7 +34,6 @@ TOP_CLOCK_INPUTS = flow/cpe_top/backend.mk constraints/cpe_top.sdc \
                    $(addprefix flow/scripts/,top_cts.tcl top_post_cts.tcl top_clock_report.tcl top_clock_pads.tcl)
 TOP_ECO_INPUTS = flow/cpe_top/eco.mk $(addprefix flow/scripts/,top_extract.tcl top_eco.tcl eco_common.tcl top_clock_report.tcl top_clock_pads.tcl)
 TOP_VT_INPUTS = $(addprefix flow/scripts/,top_extract.tcl top_eco_vt.tcl)
-TOP_FINAL_INPUTS = flow/scripts/top_final_report.tcl
 
 $(eval $(call stamp,top-front,$(TOP_FRONT_INPUTS)))
 $(eval $(call stamp,top-floorplan,$(TOP_FLOORPLAN_INPUTS)))
@@ -42,7 +41,6 @@ $(eval $(call stamp,top-place,$(TOP_PLACE_INPUTS)))
 $(eval $(call stamp,top-clock,$(TOP_CLOCK_INPUTS)))
 $(eval $(call stamp,top-eco,$(TOP_ECO_INPUTS)))
 $(eval $(call stamp,top-vt,$(TOP_VT_INPUTS)))
-$(eval $(call stamp,top-final,$(TOP_FINAL_INPUTS)))
 $(eval $(call stamp,top-partition-gds,build/cpe_chain/results/asap7/cpe_chain/base/6_final.gds))
 
 # Front end
@@ -116,7 +114,7 @@ $(TOP_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/5_7_eco.odb $(STAMPS)/top-vt
 	  $(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/scripts/top_eco_vt.tcl RUN_LOG_NAME_STEM=5_9_eco_vt_apply
 	cp $(TOP_RESULTS)/5_7_eco.sdc $(TOP_RESULTS)/6_1_fill.sdc
 
-$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_1_fill.odb $(STAMPS)/top-final
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_1_fill.odb
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_final.sdc
 	$(TOP_BACKEND) do-6_report
 

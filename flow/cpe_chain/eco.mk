@@ -30,3 +30,11 @@ export CHAIN_ECO_SKEW_ROOM = 100
 export CHAIN_ECO_SKEW_CAP = 30
 export CHAIN_ECO_RAM_AHEAD_MAX = 35
 export CHAIN_ECO_RAM_PADS = 4
+
+# Final report
+# The flow's static drop analysis is left out, as at the top. With its own
+# supply sources and default activity it read 7.13% on VDD for release 1.0's
+# partition (218 mW), against sign-off's 0.76% from the top's bumps and the
+# bench's workload.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
