@@ -67,8 +67,8 @@ views: implement
 	$(MAKE) -C flow chain-views top-views SIGNOFF_OUT=$(abspath $(OUT))
 
 # Every level rebuilt, signed off and checked, then the hand-off views
-# written and read back against that sign-off, and the partition budgets
-# measured again on the new layouts. Each step runs even when an earlier
+# written and read back against that sign-off, and the outside shares at the
+# partition pins measured on the new layouts and held to their budgets. Each step runs even when an earlier
 # one fails, and the target fails if any did.
 signoff: implement
 	@status=0; \
