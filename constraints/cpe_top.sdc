@@ -24,10 +24,12 @@ set_clock_uncertainty -setup 30 [get_clocks hclk]
 set_clock_uncertainty -hold 10 [get_clocks hclk]
 
 # OCV
-set_timing_derate -early 0.95 -cell_delay
-set_timing_derate -late 1.05 -cell_delay
-set_timing_derate -early 0.95 -net_delay
-set_timing_derate -late 1.05 -net_delay
+set ocv_early 0.95
+set ocv_late 1.05
+set_timing_derate -early $ocv_early -cell_delay
+set_timing_derate -late $ocv_late -cell_delay
+set_timing_derate -early $ocv_early -net_delay
+set_timing_derate -late $ocv_late -net_delay
 
 # Test mode
 # test_mode bypasses the rst_n synchroniser, and scan_en also drives the
@@ -155,4 +157,16 @@ if {$mode eq "func"} {
     -comment "replaced by the tighter bound from rst_n_edge below"
   set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n] -to $sync_first \
     -comment "func's 500 ps into the synchroniser, from the ideal edge"
+}
+
+# Partition budgets
+# The flow holds the top to the partition budgets at the partition pins:
+# the maxima in the slow scene, the minima in the fast one. Sign-off times
+# the partitions' own views instead. Until the views exist the partitions
+# are RTL, and there is nothing to hold.
+if {$mode eq "flow" && ![get_property [get_cells u_chain0] is_hierarchical]} {
+  set constraints_dir [file dirname [info script]]
+  source [file join $constraints_dir cpe_top_budgets.tcl]
+  partition_budgets flow {u_chain0 u_chain1 u_chain2 u_chain3} [file join $constraints_dir cpe_chain.sdc] \
+    $::env(PARTITION_LATENCY_TABLE) $ocv_early $ocv_late {slow slow} {fast fast}
 }

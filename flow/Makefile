@@ -69,7 +69,7 @@ CHAIN_PLACE_INPUTS = $(addprefix flow/scripts/,scan_stitch.tcl place_repair.tcl)
 CHAIN_CLOCK_INPUTS = flow/cpe_chain/backend.mk \
                      $(addprefix flow/scripts/,chain_cts.tcl chain_post_cts.tcl chain_clock_balance.tcl chain_clock_report.tcl)
 CHAIN_ECO_INPUTS = flow/cpe_chain/eco.mk $(addprefix flow/scripts/,chain_extract.tcl chain_eco.tcl eco_common.tcl chain_clock_balance.tcl)
-CHAIN_VIEW_INPUTS = flow/scripts/chain_abstract.tcl
+CHAIN_VIEW_INPUTS = $(addprefix flow/scripts/,chain_abstract.tcl budget_model.py chain_clock_latency.tcl)
 
 $(eval $(call stamp,chain-front,$(CHAIN_FRONT_INPUTS)))
 $(eval $(call stamp,chain-floorplan,$(CHAIN_FLOORPLAN_INPUTS)))
@@ -105,6 +105,18 @@ chain-gp: $(CHAIN_RESULTS)/3_3_place_gp.odb chain-synth
 chain-place: $(CHAIN_RESULTS)/3_place.odb chain-gp
 	ln -sf $< $(BUILD_DIR)/cpe_chain/placed.odb
 
+# Budget model of one corner for the top's implementation: the view without
+# its input checks, and the partition's clock latency against the slew at
+# its clock pin. $(1) corner, $(2) database, $(3) flow command
+define budget_model
+python3 $(CURDIR)/scripts/budget_model.py $(BUILD_DIR)/cpe_chain/abstract/cpe_chain_$(1).lib \
+	    $(BUILD_DIR)/cpe_chain/abstract/cpe_chain_budget_$(1).lib && \
+	  CORNER_NAME=$(1) ODB_FILE=$(2) LATENCY_TABLE=$(BUILD_DIR)/cpe_chain/abstract/cpe_chain_latency_$(1).tsv \
+	    $(3) run RUN_SCRIPT=$(CURDIR)/scripts/chain_clock_latency.tcl RUN_LOG_NAME_STEM=latency_$(notdir $(basename $(2)))_$(1)
+endef
+budget_latency = cat $(foreach corner,slow fast typ,$(BUILD_DIR)/cpe_chain/abstract/cpe_chain_latency_$(corner).tsv) \
+	  > $(BUILD_DIR)/cpe_chain/abstract/cpe_chain_latency.tsv
+
 # One session a corner, so that each view carries only its own corner's delays
 chain-abstract: $(BUILD_DIR)/cpe_chain/placed.odb
 	mkdir -p $(BUILD_DIR)/cpe_chain/abstract
@@ -112,7 +124,9 @@ chain-abstract: $(BUILD_DIR)/cpe_chain/placed.odb
 	for corner in slow fast typ; do \
 	  CORNER_NAME=$$corner ODB_FILE=$< OUTPUT_DIR=$(BUILD_DIR)/cpe_chain/abstract \
 	    $(CHAIN) run RUN_SCRIPT=$(CURDIR)/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
+	  $(call budget_model,$$corner,$<,$(CHAIN)) || exit 1; \
 	done
+	$(budget_latency)
 
 chain-report:
 	$(call report,cpe_chain,$(CHAIN),$(STAGE))
@@ -183,7 +197,9 @@ $(CHAIN_FINAL_VIEWS): $(CHAIN_RESULTS)/6_final.gds $(STAMPS)/chain-view
 	for corner in slow fast typ; do \
 	  CORNER_NAME=$$corner ODB_FILE=$(CHAIN_RESULTS)/6_final.odb OUTPUT_DIR=$(BUILD_DIR)/cpe_chain/abstract \
 	    $(CHAIN_BACKEND) run RUN_SCRIPT=$(CURDIR)/scripts/chain_abstract.tcl RUN_LOG_NAME_STEM=abstract_final_$$corner || exit 1; \
+	  $(call budget_model,$$corner,$(CHAIN_RESULTS)/6_final.odb,$(CHAIN_BACKEND)) || exit 1; \
 	done
+	$(budget_latency)
 	touch $@
 
 chain-abstract-final: $(CHAIN_FINAL_VIEWS)

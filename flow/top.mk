@@ -24,13 +24,15 @@ TOP_BACKEND = $(TOP) NUM_CORES=$(TOP_CORES)
 
 # Stage inputs by content, as for cpe_chain. The partition's views count
 # once they are written; until then its RTL stands in.
-TOP_PARTITION_VIEWS = $(patsubst $(PROJECT_DIR)/%,%,$(wildcard $(addprefix $(BUILD_DIR)/cpe_chain/abstract/,cpe_chain.lef cpe_chain_slow.lib cpe_chain_fast.lib)))
+TOP_PARTITION_VIEWS = $(patsubst $(PROJECT_DIR)/%,%,$(wildcard $(addprefix $(BUILD_DIR)/cpe_chain/abstract/,cpe_chain.lef \
+                      cpe_chain_budget_slow.lib cpe_chain_budget_fast.lib cpe_chain_latency.tsv)))
 TOP_FRONT_INPUTS = $(patsubst $(PROJECT_DIR)/%,%,$(sort $(wildcard $(addprefix $(PROJECT_DIR)/rtl/,lib/*.sv ram/*.sv chain/*.sv spine/*.sv)))) \
                    rtl/cpe_top.sv flow/cells/cpe_clock_gate.v flow/common.mk flow/cpe_top/config.mk constraints/cpe_top.sdc \
+                   constraints/cpe_top_budgets.tcl constraints/cpe_chain.sdc \
                    flow/scripts/strip_block_parameters.py $(TOP_PARTITION_VIEWS)
 TOP_FLOORPLAN_INPUTS = $(addprefix flow/scripts/,scan_swap.tcl top_macros.tcl top_pdn.tcl top_pins.tcl)
 TOP_PLACE_INPUTS = $(addprefix flow/scripts/,scan_stitch.tcl place_repair.tcl)
-TOP_CLOCK_INPUTS = flow/cpe_top/backend.mk constraints/cpe_top.sdc \
+TOP_CLOCK_INPUTS = flow/cpe_top/backend.mk constraints/cpe_top.sdc constraints/cpe_top_budgets.tcl \
                    $(addprefix flow/scripts/,top_cts.tcl top_post_cts.tcl top_clock_report.tcl top_clock_pads.tcl)
 TOP_ECO_INPUTS = flow/cpe_top/eco.mk $(addprefix flow/scripts/,top_extract.tcl top_eco.tcl eco_common.tcl top_clock_report.tcl top_clock_pads.tcl)
 TOP_VT_INPUTS = $(addprefix flow/scripts/,top_extract.tcl top_eco_vt.tcl)

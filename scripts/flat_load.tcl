@@ -1,5 +1,6 @@
 # Flat session of cpe_top with its partitions, one corner and mode (sta),
-# sourced by flat_timing.tcl and clock_tree_flat.tcl
+# sourced by flat_timing.tcl and clock_tree_flat.tcl. With PARTITION_MODEL
+# set, the partitions are that Liberty cell instead of their netlist.
 
 proc setting {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -59,13 +60,19 @@ foreach vt {LVT RVT SLVT} {
 foreach ram {fakeram7_128x64 fakeram_256x64 fakeram_256x128} {
   lappend libraries [need_file $nldm/$ram.lib]
 }
+set model [expr {[info exists ::env(PARTITION_MODEL)] ? $::env(PARTITION_MODEL) : ""}]
+if {$model ne ""} {
+  lappend libraries [need_file $model]
+}
 suppress_msg 1212
 foreach library $libraries {
   read_liberty $library
 }
 
 # Netlists
-read_verilog [need_file [setting CHAIN_NETLIST]]
+if {$model eq ""} {
+  read_verilog [need_file [setting CHAIN_NETLIST]]
+}
 read_verilog [need_file [setting TOP_NETLIST]]
 link_design cpe_top
 
@@ -79,8 +86,8 @@ if {[llength $unlinked]} {
   error "flat: [llength $unlinked] instances have no Liberty cell, such as [lrange $unlinked 0 2]"
 }
 foreach partition $partitions {
-  if {![get_property [get_cells $partition] is_hierarchical]} {
-    error "flat: $partition is not linked to the partition's netlist"
+  if {[get_property [get_cells $partition] is_hierarchical] != ($model eq "")} {
+    error "flat: $partition is not linked to the partition's [expr {$model eq "" ? "netlist" : "model"}]"
   }
 }
 
@@ -106,9 +113,11 @@ proc readable_spef {path label} {
   return $copy
 }
 read_spef [readable_spef [setting TOP_SPEF] top_$corner]
-set chain_spef [readable_spef [setting CHAIN_SPEF] partition_$corner]
-foreach partition $partitions {
-  read_spef -path $partition $chain_spef
+if {$model eq ""} {
+  set chain_spef [readable_spef [setting CHAIN_SPEF] partition_$corner]
+  foreach partition $partitions {
+    read_spef -path $partition $chain_spef
+  }
 }
 
 # A driver with no parasitics at all would be timed without its wire. A
@@ -160,4 +169,4 @@ if {[llength $rams] == 0} {
 set_timing_derate -early 0.90 -cell_delay $rams
 set_timing_derate -late 1.10 -cell_delay $rams
 
-puts "flat: cpe_top with [llength $partitions] partitions loaded at $corner in $mode"
+puts "flat: cpe_top with [llength $partitions] partitions[expr {$model eq "" ? "" : " as [file tail $model]"}] loaded at $corner in $mode"

@@ -21,11 +21,14 @@ export SYNTH_BLACKBOXES = cpe_chain
 export SYNTH_HIERARCHICAL = 0
 export SDC_FILE = $(PROJECT_DIR)/constraints/cpe_top.sdc
 
-# Partition views, each written with one corner loaded. Until they exist
-# the partition RTL, with the RAM views, stands in as the black box, so
-# that synthesis can run first.
+# Partition budget models, each the view of one corner without its input
+# checks, since the top is held to the partition budgets (constraints of
+# cpe_top_budgets.tcl) rather than to the partition's own slack. Sign-off
+# reads the views themselves. Until they exist the partition RTL, with the
+# RAM views, stands in as the black box, so that synthesis can run first.
 PARTITION_VIEWS ?= $(PROJECT_DIR)/build/cpe_chain/abstract
-PARTITION_LIB = $(wildcard $(PARTITION_VIEWS)/cpe_chain_slow.lib)
+PARTITION_LIB = $(wildcard $(PARTITION_VIEWS)/cpe_chain_budget_slow.lib)
+export PARTITION_LATENCY_TABLE = $(PARTITION_VIEWS)/cpe_chain_latency.tsv
 RAMS = fakeram7_128x64 fakeram_256x64 fakeram_256x128
 ifeq ($(PARTITION_LIB),)
 PARTITION_RTL = $(sort $(wildcard $(RTL_HOME)/ram/*.sv)) $(sort $(wildcard $(RTL_HOME)/chain/*.sv))
@@ -35,8 +38,8 @@ PARTITION_RTL =
 export ADDITIONAL_LIBS = $(PARTITION_LIB)
 endif
 export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/cpe_chain.lef
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/cpe_chain_slow.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/cpe_chain_fast.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/cpe_chain_budget_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/cpe_chain_budget_fast.lib
 
 # Floorplan
 # Four partitions of 150.552 x 180.36 um as mirrored pairs, a 30 um spine

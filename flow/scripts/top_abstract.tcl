@@ -9,9 +9,13 @@
 
 set view_corner $::env(CORNER_NAME)
 set ::env(CORNERS) $view_corner
-# The flow's typical list carries the partition's slow view (ADDITIONAL_LIBS);
-# its typical view stands beside it.
-set ::env(TYP_LIB_FILES) [string map {cpe_chain_slow.lib cpe_chain_typ.lib} $::env(TYP_LIB_FILES)]
+# The flow reads the partition's budget models; this view is timed on the
+# partition's own views. The typical list carries the slow model
+# (ADDITIONAL_LIBS), and the typical view stands beside it.
+set ::env(TYP_LIB_FILES) [string map {cpe_chain_budget_slow.lib cpe_chain_typ.lib} $::env(TYP_LIB_FILES)]
+foreach list {SLOW_LIB_FILES FAST_LIB_FILES} {
+  set ::env($list) [string map {cpe_chain_budget_ cpe_chain_} $::env($list)]
+}
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
