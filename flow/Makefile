@@ -68,7 +68,7 @@ CHAIN_FLOORPLAN_INPUTS = $(addprefix flow/scripts/,scan_swap.tcl chain_macros.tc
 CHAIN_PLACE_INPUTS = $(addprefix flow/scripts/,scan_stitch.tcl place_repair.tcl)
 CHAIN_CLOCK_INPUTS = flow/cpe_chain/backend.mk \
                      $(addprefix flow/scripts/,chain_cts.tcl chain_post_cts.tcl chain_clock_balance.tcl chain_clock_report.tcl)
-CHAIN_ECO_INPUTS = flow/cpe_chain/eco.mk $(addprefix flow/scripts/,chain_extract.tcl chain_eco.tcl eco_common.tcl chain_clock_balance.tcl)
+CHAIN_ECO_INPUTS = flow/cpe_chain/eco.mk $(addprefix flow/scripts/,chain_extract.tcl chain_eco.tcl eco_common.tcl endpoint_table.tcl chain_clock_balance.tcl)
 CHAIN_VIEW_INPUTS = $(addprefix flow/scripts/,chain_abstract.tcl budget_model.py chain_clock_latency.tcl)
 
 $(eval $(call stamp,chain-front,$(CHAIN_FRONT_INPUTS)))

@@ -34,7 +34,7 @@ TOP_FLOORPLAN_INPUTS = $(addprefix flow/scripts/,scan_swap.tcl top_macros.tcl to
 TOP_PLACE_INPUTS = $(addprefix flow/scripts/,scan_stitch.tcl place_repair.tcl)
 TOP_CLOCK_INPUTS = flow/cpe_top/backend.mk constraints/cpe_top.sdc constraints/cpe_top_budgets.tcl \
                    $(addprefix flow/scripts/,top_cts.tcl top_post_cts.tcl top_clock_report.tcl top_clock_pads.tcl)
-TOP_ECO_INPUTS = flow/cpe_top/eco.mk $(addprefix flow/scripts/,top_extract.tcl top_eco.tcl eco_common.tcl top_clock_report.tcl top_clock_pads.tcl)
+TOP_ECO_INPUTS = flow/cpe_top/eco.mk $(addprefix flow/scripts/,top_extract.tcl top_eco.tcl eco_common.tcl endpoint_table.tcl top_clock_report.tcl top_clock_pads.tcl)
 TOP_VT_INPUTS = $(addprefix flow/scripts/,top_extract.tcl top_eco_vt.tcl)
 
 $(eval $(call stamp,top-front,$(TOP_FRONT_INPUTS)))

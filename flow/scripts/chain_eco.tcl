@@ -117,7 +117,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin $::env(CHAIN_ECO_SLEW_MARGIN) -cap_margin $::env(CHAIN_ECO_CAP_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(CHAIN_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -setup_margin 0 -hold_margin $::env(CHAIN_ECO_HOLD_MARGIN) -verbose
-eco_endpoints $::env(REPORTS_DIR)/6_1_fill_endpoints.tsv
+endpoint_table $::env(REPORTS_DIR)/6_1_fill_endpoints.tsv
 eco_slack "after repair"
 
 # Legalization and routing

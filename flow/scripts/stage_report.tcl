@@ -32,6 +32,10 @@ if {[info exists ::env(SPEF_FILE)]} {
   set source "placement"
 }
 source $::env(FLOW_SCRIPTS)/${level}_clock_report.tcl
+if {[info exists ::env(ENDPOINT_TABLE)]} {
+  source $::env(FLOW_SCRIPTS)/endpoint_table.tcl
+  endpoint_table $::env(ENDPOINT_TABLE)
+}
 
 # Slack per corner
 foreach corner [sta::scenes] {

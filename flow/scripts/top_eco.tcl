@@ -163,7 +163,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -cap_margin $::env(TOP_ECO_SLEW_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
 repair_timing -hold -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -skip_buffer_removal -verbose
-eco_endpoints $::env(REPORTS_DIR)/[file rootname [file tail $::env(ECO_OUTPUT)]]_endpoints.tsv
+endpoint_table $::env(REPORTS_DIR)/[file rootname [file tail $::env(ECO_OUTPUT)]]_endpoints.tsv
 eco_slack "after repair"
 
 # Legalization
