@@ -538,7 +538,8 @@ them:
    * - ``cpe_chain`` 14: weight bank 0 enabled while idle
      - The capture register takes the RAM output only in the cycle after a
        real read. Equivalent at the ports.
-   * - ``cpe_chain`` control 92: drop flag of tag entry 1 follows every
+   * - ``cpe_chain`` control 92 (``cpe_symbol_tags``): the release match
+       of tag entry 1 stuck at 1, so that its ``drop_q`` follows every
        release
      - It shows only if a release of another tag comes while entry 1 still
        has slots or data tones: a release inside the last slots of the
