@@ -164,9 +164,16 @@ if {$mode eq "func"} {
 # the maxima in the slow scene, the minima in the fast one. Sign-off times
 # the partitions' own views instead. Until the views exist the partitions
 # are RTL, and there is nothing to hold.
+#
+# Hold repair at the partition pins keeps TOP_BOUNDARY_HOLD_MARGIN past each
+# minimum, whatever margin the repair of the stage keeps elsewhere (the ECO
+# sets ::budget_hold_margin to its own), so the minima are moved by the
+# difference.
 if {$mode eq "flow" && ![get_property [get_cells u_chain0] is_hierarchical]} {
   set constraints_dir [file dirname [info script]]
   source [file join $constraints_dir cpe_top_budgets.tcl]
+  set repair_margin [expr {[info exists ::budget_hold_margin] ? $::budget_hold_margin : $::env(HOLD_SLACK_MARGIN)}]
   partition_budgets flow {u_chain0 u_chain1 u_chain2 u_chain3} [file join $constraints_dir cpe_chain.sdc] \
-    $::env(PARTITION_LATENCY_TABLE) $ocv_early $ocv_late {slow slow} {fast fast}
+    $::env(PARTITION_LATENCY_TABLE) $ocv_early $ocv_late {slow slow} {fast fast} \
+    [expr {$repair_margin - $::env(TOP_BOUNDARY_HOLD_MARGIN)}]
 }

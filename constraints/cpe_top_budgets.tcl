@@ -135,7 +135,8 @@ proc partition_common_pin {clock_pin spine_pin} {
 #   mode        func, shift or flow (which takes the func figures)
 #   late_scene  scene that sets the maxima, with its latency table corner
 #   early_scene scene that sets the minima, with its latency table corner
-proc partition_budgets {mode instances sdc latency_path derate_early derate_late late_scene early_scene} {
+#   hold_credit taken off every minimum (ps)
+proc partition_budgets {mode instances sdc latency_path derate_early derate_late late_scene early_scene {hold_credit 0}} {
   set rows [partition_budget_rows $sdc]
   set table [partition_latency_table $latency_path]
   set period [sta::time_sta_ui [[lindex [get_clocks clk] 0] period]]
@@ -197,7 +198,7 @@ proc partition_budgets {mode instances sdc latency_path derate_early derate_late
     foreach row $rows {
       lassign $row direction group patterns
       set maximum [lindex $row $column]
-      set minimum [lindex $row [expr {$column + 1}]]
+      set minimum [expr {[lindex $row [expr {$column + 1}]] - $hold_credit}]
       set pins {}
       foreach pattern $patterns {
         lappend pins {*}[get_pins -quiet $instance/$pattern]

@@ -44,6 +44,16 @@ export SKIP_BUFFER_REMOVAL = 1
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
+# Hold at the partition pins
+# The one allowance for hold at the boundary is the top's own reading error
+# there. The minima lie that far below the measured shares, and every repair
+# of the top keeps its budget checks that far past them, so the top repairs
+# to the measured shares and the partition adds nothing for the boundary
+# (Specification, Partition ports). 10 ps, the distance of the minima below
+# the shares measured on cpe_top_final_13, until the first run's endpoint
+# moves size it.
+export TOP_BOUNDARY_HOLD_MARGIN = 10
+
 # Slew repair keeps 20% below Liberty's limit: extracted, a few long spine
 # nets into the partitions came out up to 23% slower than their global routes.
 export SLEW_MARGIN = 20

@@ -23,16 +23,13 @@
 export TOP_ECO_SPINE_OFFSET = 306
 export TOP_ECO_SETUP_MARGIN = 20
 export TOP_ECO_SLEW_MARGIN = 20
-# Hold: flat timing of final 5 read the partitions' correlator outputs into
-# the spine's phase window 10 ps worse at FF (-3.1 ps) than the partitions'
-# timing views (+6.9 ps), hence 20 ps of hold margin against the views. In
-# clean_build_4 the gap was 14 ps: sign-off timed a part_ output of u_chain1
-# into u_combiner at +13.4 ps of hold at FF on the views, flat timing at
-# -0.6 ps. A view's clock-to-output comes from the partition's late clock
-# (the flop's clock 191.6 ps late and 166.7 ps early at FF, the partition
-# alone), and the clock pin's slew differs in place (Integration notes,
-# Deliverables). The margin is 30 ps.
-export TOP_ECO_HOLD_MARGIN = 30
+# Hold: the flow times the partitions through their budget models, whose
+# only checks are the budget constraints, so the 30 ps that release 1.0 kept
+# against the views' optimistic boundary hold (up to 14 ps at FF) no longer
+# applies. The margin stands for what the round's reroute moves a repaired
+# endpoint, and is the partition's 15 ps until the top's own moves are
+# recorded (endpoint tables of each round, scripts/endpoint_moves.py).
+export TOP_ECO_HOLD_MARGIN = 15
 # Useful skew: pads on a spine flop that ends paths under 5 ps of setup
 # slack, at most three (a BUFx2 pad is about 20 ps at SS), leaving 25 ps
 # less one pad on the paths that it starts

@@ -10,6 +10,7 @@
 set eco_tag top_eco
 set eco_input $::env(ECO_INPUT)
 set eco_sdc $::env(TOP_SDC_FILE)
+set ::budget_hold_margin $::env(TOP_ECO_HOLD_MARGIN)
 source $::env(FLOW_SCRIPTS)/eco_common.tcl
 
 # Clock pin
