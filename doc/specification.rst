@@ -653,6 +653,61 @@ The scan inputs' minimum stays at 250 ps, below the 527 ps measured in
 narrows. That is still far more than hold at those pins needs. The
 implementation flow leaves ``scan_en`` free and times the ``func`` figures.
 
+Budgets at the top
+~~~~~~~~~~~~~~~~~~
+
+The top is implemented against these budgets, not against the partition's
+own slack. Its flow reads each partition through a budget model, which is
+the partition's Liberty view without the setup and hold checks at its
+inputs, and its flow SDC puts a budget constraint on every partition pin
+(``constraints/cpe_top_budgets.tcl``). Sign-off and the flat checks still
+read the partition's own view and its netlist.
+
+A budget counts from the mean clock arrival at the partition's registers in
+flat timing, which already holds the top's trunk and branch. For instance
+*i* the flow takes the late and the early mean as
+
+    M_late(i) = A_late(i) + 1.05 L_late(s),  M_early(i) = A_early(i) + 0.95 L_early(s)
+
+where A is the arrival at the instance's clock pin in the top and L(s) the
+partition's own mean latency at the slew s that the top delivers to that
+pin, read without derates from the partition's latency table (written with
+its views, RAMs left out as in the budget measurement). The factors are the
+top's derates, which flat timing applies inside the partition too. The view's clock pin carries the same
+latency (280.5 ps at SS in cpe_chain_final_7's view), so counting from A(i)
+alone would miss it, and a mean taken from the partition's own derated
+sign-off (303.0 ps at SS in release 1.0) would derate it twice. The maxima
+are read in the slow scene and the minima in the fast one.
+
+Each input pin becomes an endpoint of the flow's timing with the required
+times below, counted from the ideal edge of period T. Each output pin
+becomes a startpoint that leaves at the time given, so that the top's own
+capture, with its 30 ps or 10 ps of uncertainty, leaves the share that the
+budget allows. The output budgets are already net of that uncertainty, so
+it enters once. Flat timing credits the clock path that a partition's
+launch shares with the top's capture (late less early arrival at the trunk
+driver where the branch leaves the spine's tree, c below), while a
+startpoint with an input delay gets no such credit, so the flow adds it.
+
+===========  =============================================  ==============================================
+pin          maximum (setup, slow scene)                    minimum (hold, fast scene)
+===========  =============================================  ==============================================
+input        required at M_late(i) + max                    required at M_early(i) + min
+output       leaves at M_early(i) + T - 30 - max - c        leaves at M_late(i) + 10 + c - min
+===========  =============================================  ==============================================
+
+Each share then reads as the budget less the slack of its check (plus the
+slack, for a minimum), and ``make budget-readback`` compares that reading,
+on sign-off's extraction of the top, with the shares that ``make
+rebudget`` measures in flat timing.
+
+Hold at the boundary has one allowance, the top's own reading error at the
+partition pins, A = 10 ps (``TOP_BOUNDARY_HOLD_MARGIN``). The minima lie A
+below the measured shares, and every hold repair of the top keeps its
+budget checks A past the minima, whatever margin that repair keeps
+elsewhere. The partition's own hold margin stands for its own routing moves
+only.
+
 Resets
 ------
 
