@@ -93,42 +93,44 @@ proc partition_clock_arrival {pin scene side} {
   return [tcl::mathfunc::$side {*}$found]
 }
 
-# Clock driver pins from a pin back to the clock port
+# Clock driver pins from a pin back to the clock port, and whether the walk
+# reached the port through buffers and inverters alone
 proc partition_clock_drivers {pin} {
   set drivers {}
   while {1} {
     set net [get_nets -quiet -of_objects $pin]
     if {$net eq ""} {
-      break
+      return [list $drivers 0]
+    }
+    if {[get_ports -quiet -of_objects $net] ne ""} {
+      return [list $drivers 1]
     }
     set driver ""
-    foreach candidate [get_pins -quiet -of_objects $net -leaf] {
-      if {[get_property $candidate direction] eq "output"} {
+    foreach candidate [get_pins -quiet -of_objects $net] {
+      if {![get_property $candidate is_hierarchical] && [get_property $candidate direction] eq "output"} {
         set driver $candidate
       }
     }
     if {$driver eq ""} {
-      break
+      return [list $drivers 0]
     }
     lappend drivers [get_full_name $driver]
     set inputs [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
     if {[llength $inputs] != 1} {
-      break
+      return [list $drivers 0]
     }
     set pin [lindex $inputs 0]
   }
-  return $drivers
 }
 
-# Last clock pin shared by the partition's clock pin and the spine's registers
-proc partition_common_pin {clock_pin spine_pin} {
-  set spine [partition_clock_drivers $spine_pin]
-  foreach driver [partition_clock_drivers $clock_pin] {
-    if {$driver in $spine} {
+# Last clock pin shared by the partition's clock pin and a spine register
+proc partition_common_pin {clock_pin spine_drivers} {
+  foreach driver [lindex [partition_clock_drivers $clock_pin] 0] {
+    if {$driver in $spine_drivers} {
       return [get_pins $driver]
     }
   }
-  return ""
+  error "partition budgets: [get_full_name $clock_pin] shares no clock driver with the spine's registers"
 }
 
 # Budget constraints of every partition instance
@@ -145,18 +147,23 @@ proc partition_budgets {mode instances sdc latency_path derate_early derate_late
   set column [expr {$mode eq "shift" ? 5 : 3}]
   set built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
 
-  # A spine register clock pin, for the common clock path
-  set spine_pin ""
+  # Clock drivers of a spine register that the clock reaches through
+  # buffers alone, for the common clock path
+  set spine_drivers {}
   if {$built} {
     sta::worst_slack_cmd max
     foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
-      if {![string match u_chain* [get_full_name $pin]]} {
-        set spine_pin $pin
+      if {[string match u_chain* [get_full_name $pin]]} {
+        continue
+      }
+      lassign [partition_clock_drivers $pin] drivers reached
+      if {$reached} {
+        set spine_drivers $drivers
         break
       }
     }
-    if {$spine_pin eq ""} {
-      error "partition budgets: no spine register on clk"
+    if {![llength $spine_drivers]} {
+      error "partition budgets: no spine register that the clock reaches through buffers alone"
     }
   }
 
@@ -176,10 +183,8 @@ proc partition_budgets {mode instances sdc latency_path derate_early derate_late
                            + $derate_late * [partition_latency $table $corner $slew late]}]
       set early_at_late [expr {[partition_clock_arrival $clock_pin $scene min]
                                + $derate_early * [partition_latency $table $corner $slew early]}]
-      set common [partition_common_pin $clock_pin $spine_pin]
-      if {$common ne ""} {
-        set credit_late [expr {[partition_clock_arrival $common $scene max] - [partition_clock_arrival $common $scene min]}]
-      }
+      set common [partition_common_pin $clock_pin $spine_drivers]
+      set credit_late [expr {[partition_clock_arrival $common $scene max] - [partition_clock_arrival $common $scene min]}]
 
       lassign $early_scene scene corner
       set slew [sta::time_sta_ui [[lindex [$clock_pin vertices] 0] slew rise min]]
@@ -187,9 +192,7 @@ proc partition_budgets {mode instances sdc latency_path derate_early derate_late
                             + $derate_early * [partition_latency $table $corner $slew early]}]
       set late_at_early [expr {[partition_clock_arrival $clock_pin $scene max]
                                + $derate_late * [partition_latency $table $corner $slew late]}]
-      if {$common ne ""} {
-        set credit_early [expr {[partition_clock_arrival $common $scene max] - [partition_clock_arrival $common $scene min]}]
-      }
+      set credit_early [expr {[partition_clock_arrival $common $scene max] - [partition_clock_arrival $common $scene min]}]
     } else {
       set early_at_late 0.0
       set late_at_early 0.0
