@@ -1,11 +1,14 @@
 # cpe_chain ECO on the routed database
 
 # chain_eco.tcl
-# Setup is repaired again on extracted parasitics 8 ps past zero, hold
-# 15 ps past zero, and the scan ports that stitching left without a buffer
-# get one. The round routes every data wire again, which moved a RAM input's
-# hold by 8.4 ps after a repair to 8 ps (u_ram_weight of bank 2, whose clock
-# the round had padded, -0.4 ps at FF in sign-off; run clean_build_3).
+# Setup is repaired again on extracted parasitics 8 ps past zero, and the
+# scan ports that stitching left without a buffer get one. Hold margins are
+# derived in the Specification (Hold margins) from what the round's reroute
+# moved the endpoints that its repair had brought to its margin: at most
+# 5.4 ps at flops and 6.5 ps at RAM inputs in release 1.0's round (run
+# hold_margins_1), and 8.4 ps at a RAM input whose clock the round had padded
+# (clean_build_3). Hence 6 ps, and 9 ps at the RAM inputs, whose figures rest
+# on the typical-only RAM model.
 # A gate whose flops still end paths under 5 ps, and start none under
 # 100 ps, is first clocked one pad later, unless its flops already arrive
 # 30 ps after the mean. A RAM clock pin more than 35 ps ahead of the flops
@@ -23,7 +26,8 @@ export CHAIN_ECO_SETUP_MARGIN = 8
 # route and 338.2 ps in the next (limit 320; runs clean_build_5 and 6).
 export CHAIN_ECO_SLEW_MARGIN = 30
 export CHAIN_ECO_CAP_MARGIN = 10
-export CHAIN_ECO_HOLD_MARGIN = 15
+export CHAIN_ECO_HOLD_MARGIN = 6
+export CHAIN_ECO_RAM_HOLD_MARGIN = 9
 export CHAIN_ECO_PORT_BUFFER = BUFx4_ASAP7_75t_L
 export CHAIN_ECO_SKEW_BELOW = 5
 export CHAIN_ECO_SKEW_ROOM = 100

@@ -116,7 +116,17 @@ puts "chain_eco: $::chain_pad_count clock pads added"
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin $::env(CHAIN_ECO_SLEW_MARGIN) -cap_margin $::env(CHAIN_ECO_CAP_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(CHAIN_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+
+# RAM inputs keep their own hold margin: their clock pins take the
+# difference as extra hold uncertainty for this repair.
+set ram_clocks [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ fakeram*"] -filter "name == clk"]
+if {![llength $ram_clocks]} {
+  error "chain_eco: no RAM clock pin"
+}
+set hold_uncertainty 10
+set_clock_uncertainty -hold [expr {$hold_uncertainty + $::env(CHAIN_ECO_RAM_HOLD_MARGIN) - $::env(CHAIN_ECO_HOLD_MARGIN)}] $ram_clocks
 repair_timing -hold -setup_margin 0 -hold_margin $::env(CHAIN_ECO_HOLD_MARGIN) -verbose
+unset_clock_uncertainty -hold $ram_clocks
 endpoint_table $::env(REPORTS_DIR)/6_1_fill_endpoints.tsv
 eco_slack "after repair"
 
