@@ -160,6 +160,8 @@ if {$mode eq "func"} {
 }
 
 # Partition budgets
+# The flow reads a copy of this file in its results folder, so the budget
+# procedures and the partition SDC come by path from the flow's settings.
 # The flow holds the top to the partition budgets at the partition pins:
 # the maxima in the slow scene, the minima in the fast one. Sign-off times
 # the partitions' own views instead. Until the views exist the partitions
@@ -170,10 +172,9 @@ if {$mode eq "func"} {
 # sets ::budget_hold_margin to its own), so the minima are moved by the
 # difference.
 if {$mode eq "flow" && ![get_property [get_cells u_chain0] is_hierarchical]} {
-  set constraints_dir [file dirname [info script]]
-  source [file join $constraints_dir cpe_top_budgets.tcl]
+  source $::env(TOP_BUDGETS_TCL)
   set repair_margin [expr {[info exists ::budget_hold_margin] ? $::budget_hold_margin : $::env(HOLD_SLACK_MARGIN)}]
-  partition_budgets flow {u_chain0 u_chain1 u_chain2 u_chain3} [file join $constraints_dir cpe_chain.sdc] \
+  partition_budgets flow {u_chain0 u_chain1 u_chain2 u_chain3} $::env(PARTITION_SDC) \
     $::env(PARTITION_LATENCY_TABLE) $ocv_early $ocv_late {slow slow} {fast fast} \
     [expr {$repair_margin - $::env(TOP_BOUNDARY_HOLD_MARGIN)}]
 }

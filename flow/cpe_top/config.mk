@@ -29,6 +29,8 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/cpe_top.sdc
 PARTITION_VIEWS ?= $(PROJECT_DIR)/build/cpe_chain/abstract
 PARTITION_LIB = $(wildcard $(PARTITION_VIEWS)/cpe_chain_budget_slow.lib)
 export PARTITION_LATENCY_TABLE = $(PARTITION_VIEWS)/cpe_chain_latency.tsv
+export PARTITION_SDC = $(PROJECT_DIR)/constraints/cpe_chain.sdc
+export TOP_BUDGETS_TCL = $(PROJECT_DIR)/constraints/cpe_top_budgets.tcl
 RAMS = fakeram7_128x64 fakeram_256x64 fakeram_256x128
 ifeq ($(PARTITION_LIB),)
 PARTITION_RTL = $(sort $(wildcard $(RTL_HOME)/ram/*.sv)) $(sort $(wildcard $(RTL_HOME)/chain/*.sv))
