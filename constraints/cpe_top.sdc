@@ -173,7 +173,12 @@ if {$mode eq "func"} {
 # difference.
 if {$mode eq "flow" && ![get_property [get_cells u_chain0] is_hierarchical]} {
   source $::env(TOP_BUDGETS_TCL)
-  set repair_margin [expr {[info exists ::budget_hold_margin] ? $::budget_hold_margin : $::env(HOLD_SLACK_MARGIN)}]
+  set repair_margin $::env(TOP_BOUNDARY_HOLD_MARGIN)
+  if {[info exists ::budget_hold_margin]} {
+    set repair_margin $::budget_hold_margin
+  } elseif {[info exists ::env(HOLD_SLACK_MARGIN)]} {
+    set repair_margin $::env(HOLD_SLACK_MARGIN)
+  }
   partition_budgets flow {u_chain0 u_chain1 u_chain2 u_chain3} $::env(PARTITION_SDC) \
     $::env(PARTITION_LATENCY_TABLE) $ocv_early $ocv_late {slow slow} {fast fast} \
     [expr {$repair_margin - $::env(TOP_BOUNDARY_HOLD_MARGIN)}]
