@@ -55,17 +55,15 @@ foreach instance $partitions {
     set worst_pin ""
     foreach pattern $patterns {
       foreach pin [get_pins -quiet $instance/$pattern] {
-        set slacks {}
-        foreach edge {rise fall} {
-          set slack [get_property $pin slack_${side}_$edge]
-          if {[string is double -strict $slack] && abs($slack) < 1e6} {
-            lappend slacks $slack
-          }
-        }
-        if {![llength $slacks]} {
+        # The slack of the pin's own worst path, as rebudget.tcl reads it
+        set path [lindex [find_timing_paths -through $pin -path_delay $side -group_path_count 1 -endpoint_path_count 1] 0]
+        if {$path eq ""} {
           continue
         }
-        set slack [tcl::mathfunc::min {*}$slacks]
+        set slack [get_property $path slack]
+        if {![string is double -strict $slack] || abs($slack) > 1e6} {
+          continue
+        }
         set share [expr {$side eq "max" ? $budget - $slack : $budget + $slack}]
         if {$worst eq "" || ($side eq "max" ? $share > $worst : $share < $worst)} {
           set worst $share

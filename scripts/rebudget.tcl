@@ -60,37 +60,47 @@ proc inside_pins {hpin direction} {
 # Worst figure of one pin, or "" without a constrained path
 #   input, max: latest arrival; input, min: earliest arrival
 #   output, max: earliest required time; output, min: latest hold requirement
+# An output's required time is read on its own worst path, as arrival plus
+# slack there. The pin's own required time would take the common-clock
+# credit of another path into the same capture: a spine register launching
+# into the AND gate behind u_chain0's wl_chan_free left that pin 41.2 ps
+# later than its own path allows.
 # A scan output is captured by a lockup latch at the top, which opens on
 # the falling edge and may take data until it closes on the next rising
 # one, so its required time is that of the closing edge.
 proc pin_figure {pin direction side} {
-  set values {}
-  foreach edge {rise fall} {
-    set arrival [get_property $pin arrival_${side}_$edge]
-    if {![finite $arrival]} {
-      continue
-    }
-    if {$direction eq "input"} {
-      lappend values $arrival
-      continue
-    }
-    set slack [get_property $pin slack_${side}_$edge]
-    if {[finite $slack]} {
-      lappend values [expr {$side eq "max" ? $arrival + $slack : $arrival - $slack}]
-    }
-  }
-  if {![llength $values]} {
-    return ""
-  }
   if {$direction eq "input"} {
+    set values {}
+    foreach edge {rise fall} {
+      set arrival [get_property $pin arrival_${side}_$edge]
+      if {[finite $arrival]} {
+        lappend values $arrival
+      }
+    }
+    if {![llength $values]} {
+      return ""
+    }
     return [tcl::mathfunc::[expr {$side eq "max" ? "max" : "min"}] {*}$values]
   }
-  if {$side eq "min"} {
-    return [tcl::mathfunc::max {*}$values]
+  set path [lindex [find_timing_paths -through $pin -path_delay $side -group_path_count 1 -endpoint_path_count 1] 0]
+  if {$path eq "" || ![finite [get_property $path slack]]} {
+    return ""
   }
-  set required [tcl::mathfunc::min {*}$values]
-  set path [lindex [find_timing_paths -through $pin -path_delay max -sort_by_slack -group_path_count 1] 0]
-  if {$path ne "" && [string match DLL* [get_property [get_cells -of_objects [get_property $path endpoint]] ref_name]]} {
+  set arrival ""
+  foreach point [get_property $path points] {
+    if {[get_property $point pin] eq $pin} {
+      set arrival [get_property $point arrival]
+    }
+  }
+  if {$arrival eq ""} {
+    error "rebudget: the worst path through [get_full_name $pin] does not pass it"
+  }
+  set slack [get_property $path slack]
+  if {$side eq "min"} {
+    return [expr {$arrival - $slack}]
+  }
+  set required [expr {$arrival + $slack}]
+  if {[string match DLL* [get_property [get_cells -of_objects [get_property $path endpoint]] ref_name]]} {
     set required [expr {$required + $::period / 2.0}]
   }
   return $required
