@@ -42,3 +42,6 @@ clean_build_6_chain,2026-12-27,cpe_chain,final (SIGNOFF PASS),8.2,0.0,9.2,0,0,10
 clean_build_6_top,2026-12-27,cpe_top,final (SIGNOFF FAIL: slack),-24.6,-24.6,17.7,0,0,4785.2,39328,8962066
 clean_build_7_chain,2026-12-27,cpe_chain,final (SIGNOFF PASS),8.2,0.0,9.2,0,0,10228.9,76687,d046b84
 clean_build_7_top,2026-12-27,cpe_top,final (SIGNOFF PASS),5.6,0.0,17.7,0,0,4785.2,39328,d046b84
+release_1_0_rebuild_top,2026-12-28,cpe_top,final (SIGNOFF PASS),5.6,0.0,17.7,0,0,,,57421c1
+partition_eco_margins_1,2026-12-28,cpe_chain,final (SIGNOFF PASS),0.6,0.0,3.4,0,0,10058.1,74345,766be14
+budget_top_1,2026-12-28,cpe_top,final (not closed),-24.5,,-322.7,,,,,025d35d

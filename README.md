@@ -50,28 +50,35 @@ run, are in `runs/` (`runs/earlier_figures.rst`, `runs/runs.csv`).
 
 ## Open
 
-- The top's ECO does not converge on its own. Each round routes every data
-  wire again; the second round starts 57.8 ps short of setup after the
-  first has repaired to a 20 ps margin, and the VT step closes the rest
-  (+5.6 ps). On the reset input a hold buffer that the repair placed on
-  estimated wires took 144.7 ps after the round's routing; the other paths
-  that a round moves, and why the first round inserts 4,614 hold buffers
-  (1,830 in clean_build_5), were not traced.
-- Hold across the partition boundary read on the partition's Liberty views
-  is optimistic by up to 14 ps at FF (one clock-to-output arc per corner,
-  from the late clock); the top keeps 30 ps of hold margin against them,
-  and the flat report is the one to read (Integration notes).
-- The partition budgets' margin (15 ps at SS, 10 ps at FF) is smaller than
-  what a top rebuild moves the outside shares: on release 1.0's own layouts
-  eight maxima exceed their budgets by 1.1 to 53.4 ps (`rst_n` 53.4, `wl_`
-  inputs 43.7, `ph_` 43.3, `cfg_` 38.9 ps), while flat timing passes
-  (Integration notes, Partition budgets).
-- The partition ECO repairs slew 30% below the limit because its full
-  reroute moves net capacitance by up to 68% (clean_build_6 record).
-- Sign-off's DRC draws a sample of the top's windows (273 of 1365).
-- The Liberty views list VDD and VSS as plain input pins, not supply pins.
-  The standing-alone SDCs of the partition and the TT files of both levels
-  are written but not timed back.
+Release 1.1 (partition budgets that bound the top, hold repair sized to
+need) is in progress; its work so far is in `runs/release_1_1_work_1.rst`.
+
+- The top is not yet implemented against the budgets. The flow holds it to
+  them through the partition's budget model and the constraints of
+  `constraints/cpe_top_budgets.tcl` (Specification, Budgets at the top),
+  but run budget_top_1 ended at -24.5 ps of setup and -322.7 ps of hold:
+  the constraints are absolute times taken from one scene and are wrong in
+  the other. They must count from the partition's clock pin.
+- `make rebudget` is now a check of `make signoff` and fails on release
+  1.0's layouts, where eight shares exceed their budgets (tb/pending). The
+  frame proof (`make budget-readback`, within 1 ps of rebudget's shares) has
+  not passed: on release 1.0's routed top the means agreed within 0.5 ps,
+  but `rx_` read 16.1 ps and `ph_` 3.9 ps off, and the output reading was
+  fixed afterwards and not rerun.
+- The partition's ECO hold margins are derived from measured moves (6 ps,
+  9 ps at RAM inputs); with them the partition signed off at 5.5% hold
+  buffers (run partition_eco_margins_1, +0.6 ps setup, +3.4 ps hold), but
+  neither the top nor flat timing has been run on it. The top's margins
+  (15 ps in the ECO, 10 ps at the partition pins) are not yet derived.
+- The hold-buffer census by class, the top ECO's incremental routing, the
+  views' early clock-to-output arcs, supply pins in the Liberty views and
+  the timing back of the partition and TT hand-off SDCs are not done.
+- The top's ECO does not converge on its own (release 1.0: round two starts
+  at -57.8 ps, the VT step closes to +5.6 ps).
+- Hold across the partition boundary read on the Liberty views is
+  optimistic by up to 14 ps at FF; the flat report is the one to read.
+- The partition ECO repairs slew 30% below the limit; sign-off's DRC draws
+  273 of the top's 1365 windows.
 
 CI (`make ci`) passed in 857 s at the landing of commit d046b84.
 
