@@ -68,11 +68,20 @@ views: implement
 
 # Every level rebuilt, signed off and checked, then the hand-off views
 # written and read back against that sign-off, and the outside shares at the
-# partition pins measured on the new layouts and held to their budgets. Each step runs even when an earlier
-# one fails, and the target fails if any did.
-signoff: implement
+# partition pins measured on the new layouts and held to their budgets. The
+# partition's sign-off runs beside the top's implementation, which needs only
+# the partition's views. Each step runs even when an earlier one fails, and
+# the target fails if any did.
+CHAIN_SIGNOFF_LOG = build/cpe_chain_signoff.log
+
+signoff:
+	$(MAKE) -C flow chain-final
+	$(MAKE) -C flow chain-abstract-final
 	@status=0; \
-	$(SIGNOFF) run signoff/cpe_chain.toml -j $(SIGNOFF_CORES) --record || status=1; \
+	( $(SIGNOFF) run signoff/cpe_chain.toml -j $(SIGNOFF_CORES) --record > $(CHAIN_SIGNOFF_LOG) 2>&1 ) & chain=$$!; \
+	$(MAKE) -C flow top-final || status=1; \
+	wait $$chain || status=1; \
+	cat $(CHAIN_SIGNOFF_LOG); \
 	$(SIGNOFF) run signoff/cpe_top.toml -j $(SIGNOFF_CORES) --record || status=1; \
 	$(MAKE) -k -j3 checks checks-bad rebudget-bad || status=1; \
 	$(MAKE) -k -j2 views rebudget || status=1; \

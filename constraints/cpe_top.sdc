@@ -161,17 +161,19 @@ if {$mode eq "func"} {
 
 # Partition budgets
 # The flow reads a copy of this file in its results folder, so the budget
-# procedures and the partition SDC come by path from the flow's settings.
-# The flow holds the top to the partition budgets at the partition pins:
-# the maxima in the slow scene, the minima in the fast one. Sign-off times
-# the partitions' own views instead. Until the views exist the partitions
-# are RTL, and there is nothing to hold.
+# procedures and the partition SDC come by path from the flow's settings,
+# which give them only when the flow reads the budget models
+# (TOP_PARTITION_MODEL = budget). The flow then holds the top to the
+# partition budgets at the partition pins: the maxima in the slow scene, the
+# minima in the fast one. Sign-off times the partitions' own views instead.
+# Until the views exist the partitions are RTL, and there is nothing to hold.
 #
 # Hold repair at the partition pins keeps TOP_BOUNDARY_HOLD_MARGIN past each
 # minimum, whatever margin the repair of the stage keeps elsewhere (the ECO
 # sets ::budget_hold_margin to its own), so the minima are moved by the
 # difference.
-if {$mode eq "flow" && ![get_property [get_cells u_chain0] is_hierarchical]} {
+if {$mode eq "flow" && [info exists ::env(TOP_BUDGETS_TCL)]
+    && ![get_property [get_cells u_chain0] is_hierarchical]} {
   source $::env(TOP_BUDGETS_TCL)
   set repair_margin $::env(TOP_BOUNDARY_HOLD_MARGIN)
   if {[info exists ::budget_hold_margin]} {

@@ -51,7 +51,8 @@ pin's slew in place. On clean_build_4's pair, ``u_chain1/part_l0_re[5]`` into
 at 337.2 ps in flat timing (hold +13.4 ps against -0.6 ps); alone, the
 partition's clock reaches that flop at 166.7 ps early and 191.6 ps late at
 FF. The top keeps 30 ps of hold margin against its views for this (flow
-setting ``TOP_ECO_HOLD_MARGIN``), and the flat report in ``flat/`` is the one
+setting ``TOP_ECO_HOLD_MARGIN``; 15 ps when the flow reads the budget
+models instead), and the flat report in ``flat/`` is the one
 to read for hold across the partition boundary. Whether the block is signed
 off, and the measured figures, are stated in the README and the run records.
 

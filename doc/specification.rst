@@ -701,8 +701,10 @@ slack, for a minimum), and ``make budget-readback`` compares that reading,
 on sign-off's extraction of the top, with the shares that ``make
 rebudget`` measures in flat timing.
 
-Hold at the boundary has one allowance, the top's own reading error at the
-partition pins, A = 10 ps (``TOP_BOUNDARY_HOLD_MARGIN``). The minima lie A
+When the top's flow reads the budget models (``TOP_PARTITION_MODEL =
+budget``, which has not closed yet), hold at the boundary has one allowance,
+the top's own reading error at the partition pins, A = 10 ps
+(``TOP_BOUNDARY_HOLD_MARGIN``). The minima lie A
 below the measured shares, and every hold repair of the top keeps its
 budget checks A past the minima, whatever margin that repair keeps
 elsewhere. The partition's own hold margin stands for its own routing moves
@@ -805,7 +807,9 @@ RAM clock advance, routed  at most 35 ps at SS     the partition ECO pads a RAM 
                                                    is within the bound (clean_build_5)
 hold margin at the top     30 ps on the views      a view's clock-to-output comes from the
                                                    partition's late clock: 14 ps optimistic on
-                                                   a part\_ output in clean_build_4
+                                                   a part\_ output in clean_build_4; 15 ps
+                                                   when the flow reads the budget models
+                                                   (not closed)
 hold buffers               a few % of cell area    about 500 RAM inputs per chain with a few
                                                    delay cells each, under the 10% limit
 clock skew                 about 55 ps             25 ps flop spread + 30 ps RAM offset, of 100

@@ -24,8 +24,15 @@ TOP_BACKEND = $(TOP) NUM_CORES=$(TOP_CORES)
 
 # Stage inputs by content, as for cpe_chain. The partition's views count
 # once they are written; until then its RTL stands in.
-TOP_PARTITION_VIEWS = $(patsubst $(PROJECT_DIR)/%,%,$(wildcard $(addprefix $(BUILD_DIR)/cpe_chain/abstract/,cpe_chain.lef \
-                      cpe_chain_budget_slow.lib cpe_chain_budget_fast.lib cpe_chain_latency.tsv)))
+# The partitions are read through their views, or with TOP_PARTITION_MODEL =
+# budget through their budget models and latency table.
+export TOP_PARTITION_MODEL ?= view
+ifeq ($(TOP_PARTITION_MODEL),budget)
+TOP_PARTITION_FILES = cpe_chain.lef cpe_chain_budget_slow.lib cpe_chain_budget_fast.lib cpe_chain_latency.tsv
+else
+TOP_PARTITION_FILES = cpe_chain.lef cpe_chain_slow.lib cpe_chain_fast.lib
+endif
+TOP_PARTITION_VIEWS = $(patsubst $(PROJECT_DIR)/%,%,$(wildcard $(addprefix $(BUILD_DIR)/cpe_chain/abstract/,$(TOP_PARTITION_FILES))))
 TOP_FRONT_INPUTS = $(patsubst $(PROJECT_DIR)/%,%,$(sort $(wildcard $(addprefix $(PROJECT_DIR)/rtl/,lib/*.sv ram/*.sv chain/*.sv spine/*.sv)))) \
                    rtl/cpe_top.sv flow/cells/cpe_clock_gate.v flow/common.mk flow/cpe_top/config.mk constraints/cpe_top.sdc \
                    constraints/cpe_top_budgets.tcl constraints/cpe_chain.sdc \

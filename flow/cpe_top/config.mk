@@ -21,16 +21,22 @@ export SYNTH_BLACKBOXES = cpe_chain
 export SYNTH_HIERARCHICAL = 0
 export SDC_FILE = $(PROJECT_DIR)/constraints/cpe_top.sdc
 
-# Partition budget models, each the view of one corner without its input
-# checks, since the top is held to the partition budgets (constraints of
-# cpe_top_budgets.tcl) rather than to the partition's own slack. Sign-off
-# reads the views themselves. Until they exist the partition RTL, with the
-# RAM views, stands in as the black box, so that synthesis can run first.
+# Partition views, each written with one corner loaded. Until they exist
+# the partition RTL, with the RAM views, stands in as the black box, so
+# that synthesis can run first. With TOP_PARTITION_MODEL = budget the flow
+# reads the budget models instead, each a view without its input checks,
+# and holds the top to the partition budgets (cpe_top_budgets.tcl). That
+# mode has not closed yet; sign-off reads the views in both.
 PARTITION_VIEWS ?= $(PROJECT_DIR)/build/cpe_chain/abstract
-PARTITION_LIB = $(wildcard $(PARTITION_VIEWS)/cpe_chain_budget_slow.lib)
+ifeq ($(TOP_PARTITION_MODEL),budget)
+PARTITION_MODEL_PREFIX = cpe_chain_budget_
 export PARTITION_LATENCY_TABLE = $(PARTITION_VIEWS)/cpe_chain_latency.tsv
 export PARTITION_SDC = $(PROJECT_DIR)/constraints/cpe_chain.sdc
 export TOP_BUDGETS_TCL = $(PROJECT_DIR)/constraints/cpe_top_budgets.tcl
+else
+PARTITION_MODEL_PREFIX = cpe_chain_
+endif
+PARTITION_LIB = $(wildcard $(PARTITION_VIEWS)/$(PARTITION_MODEL_PREFIX)slow.lib)
 RAMS = fakeram7_128x64 fakeram_256x64 fakeram_256x128
 ifeq ($(PARTITION_LIB),)
 PARTITION_RTL = $(sort $(wildcard $(RTL_HOME)/ram/*.sv)) $(sort $(wildcard $(RTL_HOME)/chain/*.sv))
@@ -40,8 +46,8 @@ PARTITION_RTL =
 export ADDITIONAL_LIBS = $(PARTITION_LIB)
 endif
 export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/cpe_chain.lef
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/cpe_chain_budget_slow.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/cpe_chain_budget_fast.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/$(PARTITION_MODEL_PREFIX)slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/$(PARTITION_MODEL_PREFIX)fast.lib
 
 # Floorplan
 # Four partitions of 150.552 x 180.36 um as mirrored pairs, a 30 um spine

@@ -23,13 +23,20 @@
 export TOP_ECO_SPINE_OFFSET = 306
 export TOP_ECO_SETUP_MARGIN = 20
 export TOP_ECO_SLEW_MARGIN = 20
-# Hold: the flow times the partitions through their budget models, whose
-# only checks are the budget constraints, so the 30 ps that release 1.0 kept
-# against the views' optimistic boundary hold (up to 14 ps at FF) no longer
-# applies. The margin stands for what the round's reroute moves a repaired
-# endpoint, and is the partition's 15 ps until the top's own moves are
-# recorded (endpoint tables of each round, scripts/endpoint_moves.py).
+# Hold: a view's clock-to-output comes from the partition's late clock (the
+# flop's clock 191.6 ps late and 166.7 ps early at FF, the partition alone),
+# and the clock pin's slew differs in place, so hold across the boundary read
+# on the views is optimistic: by 10 ps at FF in final 5, and by 14 ps in
+# clean_build_4, where sign-off timed a part_ output of u_chain1 into
+# u_combiner at +13.4 ps on the views and flat timing at -0.6 ps (Integration
+# notes, Deliverables). The margin is 30 ps. On the budget models, which
+# carry no input checks, it stands only for the round's reroute moves, 15 ps
+# until the top's own moves are recorded.
+ifeq ($(TOP_PARTITION_MODEL),budget)
 export TOP_ECO_HOLD_MARGIN = 15
+else
+export TOP_ECO_HOLD_MARGIN = 30
+endif
 # Useful skew: pads on a spine flop that ends paths under 5 ps of setup
 # slack, at most three (a BUFx2 pad is about 20 ps at SS), leaving 25 ps
 # less one pad on the paths that it starts

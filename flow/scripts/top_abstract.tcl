@@ -9,10 +9,11 @@
 
 set view_corner $::env(CORNER_NAME)
 set ::env(CORNERS) $view_corner
-# The flow reads the partition's budget models; this view is timed on the
-# partition's own views. The typical list carries the slow model
+# This view is timed on the partition's own views, whichever the flow read
+# (views or budget models). The typical list carries the flow's slow one
 # (ADDITIONAL_LIBS), and the typical view stands beside it.
-set ::env(TYP_LIB_FILES) [string map {cpe_chain_budget_slow.lib cpe_chain_typ.lib} $::env(TYP_LIB_FILES)]
+set ::env(TYP_LIB_FILES) [string map {cpe_chain_budget_slow.lib cpe_chain_typ.lib cpe_chain_slow.lib cpe_chain_typ.lib} \
+  $::env(TYP_LIB_FILES)]
 foreach list {SLOW_LIB_FILES FAST_LIB_FILES} {
   set ::env($list) [string map {cpe_chain_budget_ cpe_chain_} $::env($list)]
 }
