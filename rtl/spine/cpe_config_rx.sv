@@ -1,11 +1,11 @@
 // Configuration copy, clk side
 //
-// A copy lands when the synchronised req differs from ack. ENABLE acts at once
-// and the rest goes to the pending set. The pending set is adopted with
-// ph_valid, or in the cycle a copy lands while every chain is disabled, judged
-// on the enable before the landing, so that a copy which re-enables the chains
-// brings its settings along. The first copy after hresetn, and every enable
-// from all zero, restart the phase loop.
+// A copy lands on the rise of the synchronised req once clk_up is set. ENABLE
+// acts at once and the rest goes to the pending set. The pending set is adopted
+// with ph_valid, or in the cycle a copy lands while every chain is disabled,
+// judged on the enable before the landing, so that a copy which re-enables the
+// chains brings its settings along. The first copy after hresetn, and every
+// enable from all zero, restart the phase loop.
 module cpe_config_rx (
   input  logic            clk,
   input  logic            rst_n,
@@ -45,18 +45,23 @@ module cpe_config_rx (
     .q  (req_sync)
   );
 
-  assign land         = clk_up & (req_sync ^ ack);
+  assign land         = clk_up & req_sync & ~ack;
   assign pending_next = land ? hold_settings : pending;
   assign restart      = land & (((enable == 4'd0) & (hold_enable != 4'd0)) | hold_fresh);
+
+  // ack follows req in every cycle, in reset too. A request that rises while
+  // clk_up is low was launched before hclk saw our reset, so it is acknowledged
+  // without landing, and the full copy after the reset replaces it.
+  always_ff @(posedge clk) begin
+    ack <= req_sync;
+  end
 
   // landing
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ack     <= 1'b0;
       enable  <= 4'd0;
       pending <= 56'd0;
     end else if (land) begin
-      ack     <= ~ack;
       enable  <= hold_enable;
       pending <= hold_settings;
     end

@@ -1,10 +1,10 @@
 // Configuration copy, hclk side
 //
-// A write to CTRL..THRESH marks the set dirty. When no copy is in flight we load
-// the holding register, clear dirty and toggle req. The holding register then
-// stays frozen until ack comes back equal to req. A copy starts only while clk
-// is seen up, and dirty is held set while it is not, so that every clk reset is
-// followed by a full copy.
+// A write to CTRL..THRESH marks the set dirty. When the handshake is at rest we
+// load the holding register, clear dirty and raise req, which falls again once
+// ack is seen high. The holding register stays frozen until ack is seen low. A
+// copy starts only while clk is seen up, and dirty is held set while it is not,
+// so that every clk reset is followed by a full copy.
 module cpe_config_tx (
   input  logic        hclk,
   input  logic        hresetn,
@@ -34,13 +34,14 @@ module cpe_config_tx (
     .q  (ack_sync)
   );
 
-  assign idle  = req == ack_sync;
+  assign idle  = ~req & ~ack_sync;
   assign start = clk_ready & dirty & idle;
   assign busy  = dirty | ~idle | ~clk_ready;
 
-  // req is reset with hresetn, which may drop a copy in flight or make clk land
-  // the frozen holding register once more. Either way clk_ready stays low for
-  // the hold-off after hresetn, which covers that landing and its ack.
+  // The handshake returns to zero, so the reset value of req is its value at
+  // rest and hresetn alone never makes clk land the holding register. A request
+  // cut short by hresetn may land once or not at all, and the copy after the
+  // hold-off replaces it either way.
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       req   <= 1'b0;
@@ -49,8 +50,10 @@ module cpe_config_tx (
     end else begin
       dirty <= (dirty & ~start) | config_write | ~clk_ready;
       if (start) begin
-        req   <= ~req;
+        req   <= 1'b1;
         fresh <= 1'b0;
+      end else if (ack_sync) begin
+        req   <= 1'b0;
       end
     end
   end
