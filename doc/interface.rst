@@ -161,7 +161,7 @@ A symbol is 1,584 tones on one chain, sent back to back at one tone a cycle.
 The first P tones (1 to 128) are PT-RS tones and the other 1,584 - P are data
 tones. Data tone d (0 to 1,583 - P) is tone P + d of the symbol.
 
-A chain is framed by count. After its enable rises, and after any reset, the
+A chain is framed by count. After its enable rises, and after ``rst_n``, the
 chain ignores every valid tone until it has seen ``rxN_valid`` low for at least
 one cycle. The next valid tone is tone 0 of a symbol. After 1,583 more valid
 tones the next valid tone is tone 0 again, whether or not ``rxN_valid`` went
@@ -486,7 +486,8 @@ STATUS. Each event sets its bit. A write of 1 to a bit clears it, and an event
 of that bit in the same ``hclk`` cycle as the clear wins, so the bit stays set.
 A clear between two events leaves the bit set by the second. Events of one
 kind on one chain are at least 64 ``clk`` cycles apart, so none is lost in the
-crossing. COAST_X is set when panel X is not usable in a symbol.
+crossing, apart from those that ``hresetn`` discards (see Resets). COAST_X is
+set when panel X is not usable in a symbol.
 
 Configuration copy. Every write to CTRL to THRESH marks the register set
 dirty. When no copy is in flight and the set is dirty, the set is loaded into
@@ -530,17 +531,20 @@ Resets
        ``rst_n`` rises a full copy of the registers runs, each chain sweeps its
        covariance RAM, and the datapath stays disabled until the copy has
        landed. If ENABLE is still set, the chains then run again and frame
-       from the next tone after a low ``rxN_valid``. RAM contents other than
-       the covariance rows are kept.
+       from the next tone after a low ``rxN_valid``. A copy still in flight
+       when ``rst_n`` falls has no effect. RAM contents other than the
+       covariance rows are kept.
    * - ``hresetn`` alone
      - 1 ``hclk`` cycle
      - Every ``hclk`` register returns to its reset value, so a full copy of
        the reset values runs and disables the chains when it lands. The
-       ``clk`` domain keeps running until then. A copy in flight is completed
-       with consistent data. No status bit is set by the reset. The first
-       copy starts 15 to 18 ``hclk`` cycles after ``hresetn`` rises, and
-       writes made before then are part of it, so their reset values never
-       reach the ``clk`` domain.
+       ``clk`` domain keeps running until then, and a chain that stays
+       enabled keeps its framing. A copy in flight lands whole or not at all.
+       No status bit is set by the reset, and status events that reach the
+       ``hclk`` domain in the first 15 ``hclk`` cycles after ``hresetn``
+       rises are not recorded. The first copy starts 15 to 18 ``hclk``
+       cycles after ``hresetn`` rises, and writes made before then are part
+       of it, so their reset values never reach the ``clk`` domain.
    * - both
      - both of the above
      - as after power-up

@@ -91,7 +91,7 @@ cycle  stage
        address for the correlator
 =====  ============================================================
 
-A chain is framed by count. After its enable rises, and after either reset, a
+A chain is framed by count. After its enable rises, and after ``rst_n``, a
 chain waits until it has seen ``rx_valid`` low once, and the next valid tone is
 tone 0 (the Interface document, section Symbol framing). Framing from the
 first valid tone misframes a chain for ever when it is enabled in mid-symbol,
@@ -715,16 +715,24 @@ Resets
 synchroniser, which ``test_mode`` bypasses. The spine sends a registered
 synchronous reset to each partition. Functional registers use synchronous
 resets, because no ASAP7 scan flop has an asynchronous one. The ready and
-valid outputs (``wl_ready``, ``cr_req_ready``, ``cr_rsp_valid`` and
-``cmb_valid``) are gated directly by the ``rst_n`` port. They fall as soon as
-it asserts and stay low until every stage behind them, partitions included,
-has left reset (R4).
+valid outputs follow the synchronised reset, as the Interface document gives
+in section Ready and valid outputs in reset (R4).
 
 ``hresetn`` is released synchronously to ``hclk`` by the fabric, as AHB-Lite
 requires, so the slave leaves reset with its master and needs no synchroniser.
-A copy in flight keeps its holding register and request through ``hresetn``,
-and the copy of the reset values follows its acknowledge. The ``clk`` side
-therefore does not sample a torn word.
+The configuration copy is a return-to-zero handshake. The request rises with
+the holding register and falls once the acknowledge is seen, and the
+acknowledge is the synchronised request one ``clk`` cycle later, in reset
+too. A copy lands on the rise of the synchronised request while ``clk_up`` is
+set. ``clk_up`` falls one cycle after the synchronised ``rst_n`` falls and
+rises 16 cycles after it rises, so it is low for at least 19 cycles. Each reset
+leaves its side of the handshake at rest, so a reset of one domain never makes
+the ``clk`` side land a holding register a second time. A request that ``hclk``
+launched before it saw ``clk_up`` fall reaches the ``clk`` side within about
+10 cycles, while ``clk_up`` is still low, and is acknowledged without
+landing. A request that ``hresetn`` cuts short lands once or not at all. The
+holding register is loaded again only after the acknowledge has fallen, so the
+``clk`` side never samples a torn word.
 
 What a reset of one domain alone does, and each reset's minimum length, are
 given in the Interface document, section Resets.
