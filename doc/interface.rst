@@ -365,9 +365,12 @@ from the pair's read in a later symbol at the latest. The multiplier reads
 each bank once each 8 cycles, and a load takes a free cycle of its bank.
 
 ``wl_ready`` is low while the port register holds a channel word or commit
-for a chain whose channel queue is full; a blocked word stops every load
+for a chain whose channel queue is full, or a weight word for a chain whose
+four weight-queue entries are all taken; a blocked word stops every load
 behind it, weights included, but no accepted weight ever waits on a channel
-word. Loads to one chain take effect in the order accepted.
+word. Channel words and commits to one chain take effect in the order
+accepted, and so do weight words. A weight word can take effect before
+channel words accepted ahead of it.
 
 Readback port
 -------------
@@ -414,7 +417,9 @@ OKAY (``ahb_hresp`` is 0). Addresses are byte addresses; bits [1:0] are
 ignored and every access reads or writes the whole 32-bit word, whatever
 ``ahb_hsize``. ``ahb_hburst`` and ``ahb_hprot`` are ignored. A write takes
 effect at the end of its data phase; a read in the next transfer returns the
-new value. An unmapped address reads 0 and ignores writes.
+new value. An unmapped address reads 0 and ignores writes, and so do the
+bits of a mapped register that the table does not list (CTRL[31:4],
+PTRS[31:7] and so on).
 
 .. list-table::
    :header-rows: 1
@@ -474,8 +479,8 @@ new value. An unmapped address reads 0 and ignores writes.
      - [0] BUSY, [1] LANDED
      - 1, 0
      - BUSY: a copy to ``clk`` is in flight or pending (a full copy is
-       pending after either reset); LANDED: the ``clk`` domain holds a copy
-       of the current registers. Read only.
+       pending after either reset); LANDED: the inverse of BUSY, so every
+       write has landed. Read only.
    * - 0x0FC
      - ID
      - [31:0]
@@ -503,7 +508,8 @@ the ``clk`` domain the copy lands as follows:
   adopted whole in the cycle it lands, so its P and PRB map are in force for
   the first symbol. Each chain takes an adopted P and PRB map at its next tone 0, and
   a symbol keeps the P and PRB map it started with to the end of its
-  covariance pass.
+  covariance pass. LOOP and THRESH adopted at the ``ph_valid`` of a symbol
+  first apply to the loop update of the next symbol.
 
 A copy lands within 40 ``hclk`` cycles of the write that caused it, if no
 further write follows. Because adoption waits for ``ph_valid``, a change made
