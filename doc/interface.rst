@@ -320,7 +320,8 @@ At the release each chain's data FIFO must hold the first data tone of the
 symbol. A chain whose FIFO is empty at the release, or which has data tones of
 the released symbol queued when the FIFO is full (64 entries), drops the rest
 of the symbol: its partials are 0 until its next tone 0, and its DROP status
-bit is set. The other chains continue unharmed. A chain with no unreleased
+bit is set. Its covariance pass still runs.
+The other chains continue unharmed. A chain with no unreleased
 symbol (no PT-RS tone received since its last release) ignores ``ph_valid``.
 A chain that stops sending tones sends no correlation and is left out of
 every window.

@@ -175,7 +175,9 @@ after this write, and the two PT-RS tones of one PRB add up in order without a
 bypass. With ``COV_MACS`` = 2 the four products pair up over two cycles, the
 RAM is read and written in every slot, and the second tone of a PRB pair takes
 its row from a bypass of the first tone's write. A pass lasts 4P cycles (2P
-with two MACs), at most 512.
+with two MACs), at most 512. The accumulator is idle again 4P + 11 cycles
+(2P + 11 with two MACs) after ``ph_valid`` is taken at the partition pins, or
+up to 4 cycles later when a readback is being served at the release.
 
 Spine
 -----
