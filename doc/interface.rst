@@ -161,7 +161,7 @@ A symbol is 1,584 tones on one chain, sent back to back at one tone a cycle.
 The first P tones (1 to 128) are PT-RS tones and the other 1,584 - P are data
 tones. Data tone d (0 to 1,583 - P) is tone P + d of the symbol.
 
-A chain is framed by count. After its enable rises, and after any reset, the
+A chain is framed by count. After its enable rises, and after ``rst_n``, the
 chain ignores every valid tone until it has seen ``rxN_valid`` low for at least
 one cycle. The next valid tone is tone 0 of a symbol. After 1,583 more valid
 tones the next valid tone is tone 0 again, whether or not ``rxN_valid`` went
@@ -320,7 +320,8 @@ At the release each chain's data FIFO must hold the first data tone of the
 symbol. A chain whose FIFO is empty at the release, or which has data tones of
 the released symbol queued when the FIFO is full (64 entries), drops the rest
 of the symbol: its partials are 0 until its next tone 0, and its DROP status
-bit is set. The other chains continue unharmed. A chain with no unreleased
+bit is set. Its covariance pass still runs.
+The other chains continue unharmed. A chain with no unreleased
 symbol (no PT-RS tone received since its last release) ignores ``ph_valid``.
 A chain that stops sending tones sends no correlation and is left out of
 every window.
@@ -365,9 +366,12 @@ from the pair's read in a later symbol at the latest. The multiplier reads
 each bank once each 8 cycles, and a load takes a free cycle of its bank.
 
 ``wl_ready`` is low while the port register holds a channel word or commit
-for a chain whose channel queue is full; a blocked word stops every load
+for a chain whose channel queue is full, or a weight word for a chain whose
+four weight-queue entries are all taken; a blocked word stops every load
 behind it, weights included, but no accepted weight ever waits on a channel
-word. Loads to one chain take effect in the order accepted.
+word. Channel words and commits to one chain take effect in the order
+accepted, and so do weight words. A weight word can take effect before
+channel words accepted ahead of it.
 
 Readback port
 -------------
@@ -414,7 +418,9 @@ OKAY (``ahb_hresp`` is 0). Addresses are byte addresses; bits [1:0] are
 ignored and every access reads or writes the whole 32-bit word, whatever
 ``ahb_hsize``. ``ahb_hburst`` and ``ahb_hprot`` are ignored. A write takes
 effect at the end of its data phase; a read in the next transfer returns the
-new value. An unmapped address reads 0 and ignores writes.
+new value. An unmapped address reads 0 and ignores writes, and so do the
+bits of a mapped register that the table does not list (CTRL[31:4],
+PTRS[31:7] and so on).
 
 .. list-table::
    :header-rows: 1
@@ -474,8 +480,8 @@ new value. An unmapped address reads 0 and ignores writes.
      - [0] BUSY, [1] LANDED
      - 1, 0
      - BUSY: a copy to ``clk`` is in flight or pending (a full copy is
-       pending after either reset); LANDED: the ``clk`` domain holds a copy
-       of the current registers. Read only.
+       pending after either reset); LANDED: the inverse of BUSY, so every
+       write has landed. Read only.
    * - 0x0FC
      - ID
      - [31:0]
@@ -486,7 +492,8 @@ STATUS. Each event sets its bit. A write of 1 to a bit clears it, and an event
 of that bit in the same ``hclk`` cycle as the clear wins, so the bit stays set.
 A clear between two events leaves the bit set by the second. Events of one
 kind on one chain are at least 64 ``clk`` cycles apart, so none is lost in the
-crossing. COAST_X is set when panel X is not usable in a symbol.
+crossing, apart from those that ``hresetn`` discards (see Resets). COAST_X is
+set when panel X is not usable in a symbol.
 
 Configuration copy. Every write to CTRL to THRESH marks the register set
 dirty. When no copy is in flight and the set is dirty, the set is loaded into
@@ -502,7 +509,8 @@ the ``clk`` domain the copy lands as follows:
   adopted whole in the cycle it lands, so its P and PRB map are in force for
   the first symbol. Each chain takes an adopted P and PRB map at its next tone 0, and
   a symbol keeps the P and PRB map it started with to the end of its
-  covariance pass.
+  covariance pass. LOOP and THRESH adopted at the ``ph_valid`` of a symbol
+  first apply to the loop update of the next symbol.
 
 A copy lands within 40 ``hclk`` cycles of the write that caused it, if no
 further write follows. Because adoption waits for ``ph_valid``, a change made
@@ -530,17 +538,20 @@ Resets
        ``rst_n`` rises a full copy of the registers runs, each chain sweeps its
        covariance RAM, and the datapath stays disabled until the copy has
        landed. If ENABLE is still set, the chains then run again and frame
-       from the next tone after a low ``rxN_valid``. RAM contents other than
-       the covariance rows are kept.
+       from the next tone after a low ``rxN_valid``. A copy still in flight
+       when ``rst_n`` falls has no effect. RAM contents other than the
+       covariance rows are kept.
    * - ``hresetn`` alone
      - 1 ``hclk`` cycle
      - Every ``hclk`` register returns to its reset value, so a full copy of
        the reset values runs and disables the chains when it lands. The
-       ``clk`` domain keeps running until then. A copy in flight is completed
-       with consistent data. No status bit is set by the reset. The first
-       copy starts 15 to 18 ``hclk`` cycles after ``hresetn`` rises, and
-       writes made before then are part of it, so their reset values never
-       reach the ``clk`` domain.
+       ``clk`` domain keeps running until then, and a chain that stays
+       enabled keeps its framing. A copy in flight lands whole or not at all.
+       No status bit is set by the reset, and status events that reach the
+       ``hclk`` domain in the first 15 ``hclk`` cycles after ``hresetn``
+       rises are not recorded. The first copy starts 15 to 18 ``hclk``
+       cycles after ``hresetn`` rises, and writes made before then are part
+       of it, so their reset values never reach the ``clk`` domain.
    * - both
      - both of the above
      - as after power-up
