@@ -21,7 +21,6 @@ class Ambiguous(Exception):
 PH_MAX = 48            # last PT-RS tone at the first chain to ph_valid
 CMB_MAX = 64           # last PT-RS tone at the first chain to the first cmb_valid
 WINDOW = 8             # correlation window after the first arrival
-DISCARD = 256          # late correlations discarded this long after the window
 WEIGHT_SETUP = 24      # weight load accepted this early is read
 COPY_HCLK = 40         # a copy lands within this many hclk cycles of its write
 SWEEP = 256            # covariance sweep after rst_n
@@ -32,7 +31,6 @@ FIRST_COPY_MAX = 18    # and this many at the latest
 # margins kept by the generator; each is larger than any pipeline we
 # expect, and a scenario that breaks one is refused here
 LATE_MIN = 12          # skew treated as late; 9 to 11 are avoided
-LATE_MAX = 200         # late correlations stay well inside the discard window
 PORT_TO_CHAIN = 5      # a tone at the port reaches the chain's registers
 WEIGHT_READ_MAX = 150  # a pair's weight read happens this soon after its first tone
 REQ_TRANSIT = 40       # a request reaches its chain within this many cycles
@@ -47,6 +45,16 @@ DISABLE_ZONE = 70      # a tone this long before a disable lands has surely left
 RESET_CLEAR = 100      # no symbol's window or events within this distance of a reset
 RESET_COPY_EXTRA = 24  # rst_n synchroniser and release ahead of the post-reset copy
 SWEEP_DONE = SWEEP + 40
+
+
+# Late correlations are discarded for nearly a symbol after their window
+# closes, so that a late chain never opens a window of its own. The count
+# depends on P of the window's symbol.
+def discard_span(p):
+    return TONES - p - 16
+
+
+DISCARD_MARGIN = 6     # skews this close to the end of the discard are refused
 
 # registers
 CTRL, PTRS, PRBMAP, LOOP, THRESH = 0x000, 0x004, 0x008, 0x00C, 0x010
@@ -90,6 +98,8 @@ class ChainSymbol:
         self.group = None
         self.late = False
         self.dropped = False
+        self.unreleased = False
+        self.forgotten = None
         self.reacq = False
         self.channel = None
         self.disabled = None
@@ -485,9 +495,10 @@ class Model:
                     x.group = group
                     placed = True
                     break
-                if WINDOW < skew < LATE_MIN or LATE_MAX < skew <= WINDOW + DISCARD + 40:
+                edge = WINDOW + discard_span(group.members[0].p)
+                if WINDOW < skew < LATE_MIN or edge - DISCARD_MARGIN < skew <= edge + DISCARD_MARGIN:
                     raise Ambiguous('chain %d symbol at %d has skew %d' % (x.chain, x.tone0, skew))
-                if LATE_MIN <= skew <= LATE_MAX:
+                if LATE_MIN <= skew <= edge - DISCARD_MARGIN:
                     group.late.append(x)
                     x.group = group
                     x.late = True
@@ -529,15 +540,21 @@ class Model:
                     else:
                         raise Ambiguous('late chain %d may or may not hold its first data tone'
                                         % x.chain)
+                elif x.tone0 >= group.first + PH_MAX + 2:
+                    x.unreleased = True
                 else:
-                    raise Ambiguous('late chain %d has no PT-RS tone at the release' % x.chain)
+                    raise Ambiguous('late chain %d may or may not have a PT-RS tone at the release'
+                                    % x.chain)
         self.groups = groups
+        self.forget_unreleased()
 
         # busy periods per chain: tone 0 to the end of the covariance pass
         self.busy = [[] for _ in range(4)]
         for chain in range(4):
             for x in self.symbols[chain]:
-                if x.group is not None:
+                if x.unreleased:
+                    end = end_lo = x.forgotten if x.forgotten is not None else self.stim.ncycles
+                elif x.group is not None:
                     end = x.group.first + PH_MAX + 4 * x.p + PASS_EXTRA
                     end_lo = x.group.first + 1 + 2 * x.p
                 elif x.cut is not None:
@@ -548,6 +565,33 @@ class Model:
                     end = min(end, x.cut)
                     end_lo = min(end_lo, x.cut)
                 self.busy[chain].append((x.tone0, end_lo, end, x))
+
+    def forget_unreleased(self):
+        """A symbol still unreleased at its chain's next tone 0 is forgotten there."""
+        self.forgotten = []
+        for group in self.groups:
+            for x in group.late:
+                if not x.unreleased:
+                    continue
+                chain = self.symbols[x.chain]
+                later = chain[chain.index(x) + 1:]
+                tone0 = later[0].tone0 if later else None
+                releases = [g.first for g in self.groups if g.first > group.first]
+                release = min(releases, default=None)
+                if tone0 is None:
+                    if release is not None:
+                        raise Ambiguous('chain %d symbol at %d is still unreleased at the window of %d'
+                                        % (x.chain, x.tone0, release))
+                    continue
+                if release is not None and release + 1 <= tone0 + PORT_TO_CHAIN:
+                    raise Ambiguous('chain %d symbol at %d may be released by the window of %d'
+                                    % (x.chain, x.tone0, release))
+                if self.reset_between(x.tone0, tone0) or \
+                        self.enable_at(x.chain, x.tone0, tone0) != 1:
+                    raise Ambiguous('chain %d symbol at %d unreleased across a reset or disable'
+                                    % (x.chain, x.tone0))
+                x.forgotten = tone0
+                self.forgotten.append(x)
 
     def mask_before(self, time):
         mask = 0
@@ -770,9 +814,12 @@ class Model:
                 if x.dropped:
                     self.events.append(Interval(span[0], span[1], 'event', bit=x.chain,
                                                 certain=True, counter=('drop', x.chain)))
+                elif x.forgotten is not None:
+                    self.events.append(Interval(x.forgotten, x.forgotten + EVENT_SPAN, 'event',
+                                                bit=x.chain, certain=True, counter=('drop', x.chain)))
 
             # outputs
-            contributors = [x for x in group.members + group.late if not x.dropped]
+            contributors = [x for x in group.members + group.late if not x.dropped and not x.unreleased]
             if not contributors:
                 raise Ambiguous('symbol at %d has no contributing chain' % group.first)
             data_count = TONES - group.p
@@ -806,6 +853,8 @@ class Model:
             # covariance passes
             release = (group.first + 1, group.first + PH_MAX)
             for x in group.members + group.late:
+                if x.unreleased:
+                    continue
                 cos, sin = rot['A' if x.chain < 2 else 'B']
                 end = group.first + PH_MAX + 4 * x.p + PASS_EXTRA
                 end_lo = group.first + 1 + 2 * x.p
