@@ -11,6 +11,8 @@ from runlib import Run, config_writes, pack_pair, power_up, rotate_channel, cm, 
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ALL = 0xF
+# cases named here are left out of their runs (--leave-out)
+LEAVE_OUT = set()
 
 
 def safe_weight(run, chain, bank, word, offer, deadline):
@@ -630,6 +632,68 @@ def run_resets():
     run.rd(rewrite_at + 300, cm.CFGSTAT)
     t = symbols(rewrite_at + 500, 1, p=old_p)
     t = symbols(t, 1, p=48)
+
+    # rst_n alone after an odd and an even number of copies since both
+    # resets, with P rewritten while rst_n is low, then with CTRL cleared
+    # while it is low. Each write is a copy of its own.
+    def copies_then_rst(at, writes, length, writes_in_reset):
+        fall = at
+        run.reset(fall, 4)
+        run.block(fall + 1, [dict(op='HRST', n=1)])
+        at += 300
+        for addr, data in writes:
+            run.wr(at, addr, data)
+            at += 300
+        run.reset(at, length)
+        run.block(at + 10, [dict(op='WR', addr=a, data=d) for a, d in writes_in_reset])
+        rise = at + length
+        run.rd(rise + 300, cm.CFGSTAT)
+        return rise
+
+    parity_reads = []
+    cases = (('rst-copies-odd', [(cm.PTRS, 31), (cm.CTRL, ALL)], 60),
+             ('rst-copies-even', [(cm.PTRS, 31), (cm.LOOP, 0x602), (cm.CTRL, ALL)], 100))
+    for name, writes, length in cases:
+        if name not in LEAVE_OUT:
+            rise = copies_then_rst(t + 300, writes, length, [(cm.PTRS, 63)])
+            t = symbols(rise + 400, 1, p=64)
+            parity_reads.append(t + 200)
+            t += 400
+
+    if 'rst-ctrl-cleared' not in LEAVE_OUT:
+        # The reset copy keeps every chain disabled. Zero tones with a low
+        # cycle between each pair would frame on any enable, and their
+        # windows would set both COAST bits.
+        rise = copies_then_rst(t + 300, [(cm.PTRS, 0), (cm.CTRL, ALL)], 40, [(cm.CTRL, 0)])
+        for c in range(4):
+            for k in range(rise + 4, rise + 200, 2):
+                run.extend(k + 1)
+                run.stim.valid[c][k] = 1
+                run.stim.data[c][k] = 0
+        run.block(rise + 400, [dict(op='RD', addr=cm.STATUS), dict(op='RD', addr=cm.DROPCNT),
+                               dict(op='RD', addr=cm.LATECNT), dict(op='RD', addr=cm.CTRL)])
+        run.block(rise + 500, config_writes(p=64, prb=(0, 1, 0))
+                  + [dict(op='WR', addr=cm.CTRL, data=ALL)])
+        t = symbols(rise + 800, 1, p=64)
+        parity_reads.append(t + 200)
+        t += 400
+
+    # hresetn alone after an odd number of copies since both resets, while
+    # the chains run, and the whole set written again before the first copy
+    if 'hreset-copies-odd' not in LEAVE_OUT:
+        fall = t + 300
+        run.reset(fall, 4)
+        run.block(fall + 1, [dict(op='HRST', n=1)])
+        run.wr(fall + 300, cm.PTRS, 39)
+        run.wr(fall + 600, cm.CTRL, ALL)
+        t = symbols(fall + 900, 1, p=40)
+        rewrite_at = t + 300
+        run.block(rewrite_at, [dict(op='HRST', n=1)] + config_writes(p=56, prb=(0, 1, 0))
+                  + [dict(op='IDLE', n=7), dict(op='WR', addr=cm.CTRL, data=ALL),
+                     dict(op='RD', addr=cm.CTRL), dict(op='RD', addr=cm.PTRS)])
+        run.rd(rewrite_at + 300, cm.CFGSTAT)
+        t = symbols(rewrite_at + 500, 1, p=40)
+        t = symbols(t, 1, p=56)
     run.extend(t + 600)
     run.structure()
     groups = run.groups()
@@ -698,6 +762,8 @@ def run_resets():
     for at in sweep:
         post = [g for g in groups if g.first > at][0]
         run.idle_requests(pass_end(post) + 10, post.first + 1200, [(0, 3), (3, 19)])
+    for at in parity_reads:
+        status_reads(run, at)
     end_checks(run, t + 100)
     return run
 
@@ -783,12 +849,17 @@ def run_chains():
         run.clear(fall, tone0 + TONES)
     run.reset(fall, 4)
     t = fall + 400
+    pulses_end = t
+    t = missed_release(run, t)
+    t = late_beyond_discard(run, t)
+    for p_rejoin in (1, 7):
+        t = rejoin_after_stop(run, t, p_rejoin)
 
     run.extend(t + 600)
     run.structure()
     groups = run.groups()
     for g in groups:
-        if g.first > stream_end:
+        if stream_end < g.first < pulses_end:
             continue
         status_reads(run, g.first + 300)
         at = run.quiet_bus(g.first + 500, 40)
@@ -798,6 +869,58 @@ def run_chains():
         run.idle_requests(pass_end(g) + 10, nxt, [(c, r) for c in range(4) for r in (g.index % 64,)])
     end_checks(run, t + 100)
     return run
+
+
+def new_p(run, at, p):
+    """Disables every chain, sets P and enables them again; returns the first free cycle."""
+    run.wr(at, cm.CTRL, 0)
+    run.block(at + 200, [dict(op='WR', addr=cm.LOOP, data=2 | (6 << 8))]
+              + config_writes(p=p, prb=(0, 1, 0)) + [dict(op='WR', addr=cm.CTRL, data=ALL)])
+    return at + 500
+
+
+def missed_release(run, t):
+    """Chain 1 misses the release of symbol 2 by 92 cycles and of symbol 8 by 150."""
+    if 'missed-release' in LEAVE_OUT:
+        return t
+    p = 32
+    t = new_p(run, t + 200, p)
+    theta = drift(base_a=15.0, base_b=-60.0, rate_a=1.5, rate_b=-1.0)
+    lateness = {1: 92, 7: 150}
+    for s in range(10):
+        late = lateness.get(s, 0)
+        for c in range(4):
+            run.symbol(c, t + (late if c == 1 else 0), p, theta(c, s))
+        t += TONES + 10 + late
+    return t + 300
+
+
+def late_beyond_discard(run, t):
+    """Chain 2 starts a symbol 300 cycles after the others and loses it."""
+    if 'late-beyond-discard' in LEAVE_OUT:
+        return t
+    p = 32
+    t = new_p(run, t + 200, p)
+    theta = drift(base_a=-35.0, base_b=80.0, rate_a=2.0, rate_b=1.0)
+    t = place(run, t, p, theta(0, 0), theta(2, 0))
+    t += 500
+    for c in range(4):
+        run.symbol(c, t + (300 if c == 2 else 0), p, theta(c, 1))
+    t += TONES + 300 + 10
+    t = place(run, t, p, theta(0, 2), theta(2, 2))
+    return t + 300
+
+
+def rejoin_after_stop(run, t, p):
+    """Chain 3 sends nothing for one symbol of a back-to-back stream."""
+    if 'rejoin-p%d' % p in LEAVE_OUT:
+        return t
+    t = new_p(run, t + 200, p)
+    theta = drift(base_a=120.0, base_b=5.0, rate_a=-2.0, rate_b=3.0)
+    for s in range(3):
+        chains = (0, 1, 2) if s == 1 else range(4)
+        t = place(run, t, p, theta(0, s), theta(2, s), chains=chains)
+    return t + 300
 
 
 # framing: enable in mid-stream, a gap inside a symbol, disable and enable
@@ -881,7 +1004,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('runs', nargs='*')
     parser.add_argument('--out', default=HERE)
+    parser.add_argument('--leave-out', action='append', default=[],
+                        help='a case to leave out of its run, to see another case on its own')
     args = parser.parse_args()
+    LEAVE_OUT.update(args.leave_out)
     names = args.runs or list(RUNS)
     total = 0
     for name in names:

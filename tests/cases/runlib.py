@@ -209,6 +209,9 @@ class Run:
 
     def quiet_bus(self, time, span=40):
         windows = [self.event_window(g) for g in self.groups()]
+        # a forgotten symbol's DROP comes at its chain's next tone 0
+        windows += [(x.forgotten - 4, x.forgotten + cm.EVENT_SPAN + cm.EVENT_SETTLE + 8)
+                    for x in self.model.forgotten]
         return self.clear_of(time, span, windows)
 
     # loads and requests
