@@ -245,3 +245,16 @@ check-scan-bad:
 	@$(call fails_with,$(CHECKS_DIR)/bad/scan.log,python3 scripts/scan_shift.py --top $(PARTITION) \
 	  --netlist $(CHECKS_DIR)/cases/scan_broken.v --chains $(CHAIN_SCAN_ORDER) --models $(RAM_MODELS) \
 	  --build $(CHECKS_DIR)/bad/scan,FAIL chain 3 follows scan_in after)
+
+# cpe_chain alone: a symbol dropped at a late release costs that symbol only
+CHAIN_RELEASE_DIR = build/chain_release
+CHAIN_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/cpe_chain.json'))['files']))")
+
+.PHONY: chain-release
+chain-release:
+	@mkdir -p $(CHAIN_RELEASE_DIR)
+	@verilator --binary --timing -Wno-fatal -j 2 --top-module chain_release_tb -Mdir $(CHAIN_RELEASE_DIR)/obj \
+	  $(CHAIN_RTL) $(RAM_MODELS) tests/chain_release_tb.sv > $(CHAIN_RELEASE_DIR)/verilate.log 2>&1 || \
+	  { tail -20 $(CHAIN_RELEASE_DIR)/verilate.log; exit 1; }
+	@$(CHAIN_RELEASE_DIR)/obj/Vchain_release_tb > $(CHAIN_RELEASE_DIR)/run.log 2>&1; grep '^chain_release: ' $(CHAIN_RELEASE_DIR)/run.log; \
+	  grep -q '^chain_release: PASS' $(CHAIN_RELEASE_DIR)/run.log
