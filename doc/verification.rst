@@ -6,8 +6,9 @@ place, against a reference model written from the Interface document and not
 from the RTL. A Python model computes every combined tone, every readback
 beat and every register read of a run from the run's stimulus. The testbench
 ``cpe_top_tb`` plays that stimulus cycle by cycle and compares. The partition
-has no bench of its own: it is tested where it stands, in all four
-placements.
+is tested where it stands, in all four placements, and one small bench of
+its own (``make chain-release``) checks how a dropped symbol hands over to
+the next one at its pins.
 
 Reference model
 ---------------
@@ -29,8 +30,9 @@ what the ports must show:
   ``ph_valid`` or at once while every chain is disabled, and ACQ, also the
   first copy after ``hresetn``, which carries the writes made before it
   starts;
-* the correlation window of each symbol, late and stopped chains, drops, and
-  a chain disabled in the data tones of a symbol;
+* the correlation window of each symbol, late and stopped chains, drops, a
+  symbol that its chain forgets at its next tone 0 because no window released
+  it, and a chain disabled in the data tones of a symbol;
 * the loop, the combined outputs in order, and the covariance passes with the
   PRB map;
 * which channel words and commits a symbol sees, which weight load a pair
@@ -60,9 +62,18 @@ the document's bounds are these:
      - cycles
      - use
    * - skew taken as late
-     - 12 to 200
-     - 9 to 11 and 201 to 304 are refused, so a late chain is clear of both
-       the 8-cycle window and the 256-cycle discard
+     - 12 to 1,570 - P
+     - Late correlations are discarded for 1,568 - P cycles after the
+       8-cycle window (``discard_span`` in the model, taken with P of the
+       window's symbol). Skews of 9 to 11 and within 6 cycles of the end of
+       the discard are refused. Back-to-back symbols of equal P are
+       P + 8 cycles past it.
+   * - late chain at the release
+     - 50
+     - a late chain whose tone 0 comes 50 or more cycles after the first
+       chain's last PT-RS tone holds no PT-RS tone at the release and is not
+       released. Its symbol is forgotten at its next tone 0, which must come
+       before the next window, and sets DROP there.
    * - port to chain registers
      - 5
      - a late chain must hold a PT-RS tone at the release, and its first data
@@ -165,7 +176,7 @@ Every file is plain hexadecimal text, one record a line, read with
    * - ``NAME.rdy``
      - first and last cycle of a window in which ``wl_ready`` must be low
 
-The seven runs hold 14.7 MB together.
+The seven runs hold 17.1 MB together.
 
 Testbench
 ---------
@@ -330,7 +341,9 @@ The ids in the third column are the findings of the Design review document.
        symbol. Last,
        ``hresetn`` alone while the chains stay enabled, and software writes
        the whole set again (P from 61 to 48) before the first copy starts,
-       CTRL last and taken 12 ``hclk`` cycles after the rise.
+       CTRL last and taken 12 ``hclk`` cycles after the rise. Last come the
+       open cases ``rst-copies-odd``, ``rst-copies-even``,
+       ``rst-ctrl-cleared`` and ``hreset-copies-odd``.
      - R3, R4, R12, R1
      - outputs cut and resumed by segment; transfers taken in the reset
        window and lost; chain 3's queue credits after the reset; accesses
@@ -345,7 +358,9 @@ The ids in the third column are the findings of the Design review document.
        then only chain 0 sends a symbol. Panel errors are put at +178 and
        -174 degrees, then at -174 and +178. Chain 0 stops, is disabled, and
        is enabled again. Then 36 short ``rst_n`` pulses each follow the
-       PT-RS tones of a symbol on chain 1 alone.
+       PT-RS tones of a symbol on chain 1 alone. Last come the open cases
+       ``missed-release``, ``late-beyond-discard``, ``rejoin-p1`` and
+       ``rejoin-p7``.
      - R5, R6
      - no loss at 8 cycles, LATE and DROP with their counters, coasting, the
        disabled chain adding 0, e_d continuous across the half turn, LATE
@@ -367,7 +382,10 @@ The ids in the third column are the findings of the Design review document.
 Results
 -------
 
-On the RTL as it stands, every run passes, also with ``RANDOM_START=1``:
+On the release 1.0 RTL every run passed, also with ``RANDOM_START=1``, until
+the cases for late and stopped chains and for copies across ``rst_n`` were
+added to ``chains`` and ``resets`` (see Open cases). The figures below are
+from before those cases:
 
 .. list-table::
    :header-rows: 1
@@ -572,6 +590,103 @@ Where the Interface document leaves a choice, the model takes this reading:
 * No channel word leaves its queue between tone 0 and the earliest end of
   the covariance pass, 2P cycles after the earliest release. The ``wl_ready``
   windows rest on this.
+
+Open cases
+----------
+
+These cases follow the rules for late chains, releases and the copy after
+``rst_n`` that release 1.1 of the RTL is to meet. On the release 1.0 RTL
+``chains`` and ``resets`` stop at the first of them (``make bench``), and
+``make chain-release`` fails. Each case was also run on its own by leaving
+out the cases before it (``generate.py --leave-out NAME``) into a scratch
+folder. The combined tones are checked by order and value, with the first
+tone of each symbol within 64 cycles of its last PT-RS tone at the first
+chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 42 36
+
+   * - case (run)
+     - stimulus and expected result
+     - release 1.0 RTL
+   * - ``missed-release`` (``chains``)
+     - P = 32, 10 idle cycles before each symbol. Chain 1 starts symbol 2
+       92 cycles after the others and symbol 8 150 cycles after. Chain 1
+       loses only those two symbols: LATE in their windows, one DROP at its
+       next tone 0 each, and all four chains in symbols 3 to 7, 9 and 10.
+     - ``BENCH FAIL chains: cycle 52989: output 83664 got l0 ffe43 ff7ec
+       l1 00372 ffa77, expected l0 0078d ff42e l1 000ea ffc89``, data tone 0
+       of symbol 3
+   * - ``late-beyond-discard`` (``chains``)
+     - P = 32. Chain 2 starts a symbol 300 cycles after chains 0, 1 and 3,
+       and the next symbol in step after a gap. That symbol has 1,552
+       combined tones from chains 0, 1 and 3, and chain 2 sets LATE, then
+       DROP at its next tone 0.
+     - ``BENCH FAIL chains: cycle 52101: output 82412 got l0 feaf9 ffa23
+       l1 005d4 00739, expected l0 fed00 fff84 l1 0041c 00f49``, data tone
+       300
+   * - ``rejoin-p1``, ``rejoin-p7`` (``chains``)
+     - Three back-to-back symbols at P = 1 and at P = 7, chain 3 idle for the
+       second. Every combined tone sums one data tone, chain 3 adds 0 to
+       symbol 2.
+     - P = 1: ``cycle 52846: output 83719 got l0 fe932 00137 l1 0007f
+       0057b, expected l0 fe2ac fff4f l1 ffb6a 005d6``; P = 7: ``cycle
+       52852: output 83713``; both at data tone 1,576 of symbol 2
+   * - ``rst-copies-odd`` (``resets``)
+     - Both resets, then PTRS = 31 and CTRL = 15 as copies of their own
+       (three since ``hresetn``). ``rst_n`` low for 60 cycles with PTRS
+       written with 63, CFGSTAT read LANDED, then one symbol, which must
+       use P = 64.
+     - ``BENCH FAIL resets: cycle 90083: output 59785 got l0 ff16d 0136c
+       l1 00727 ff9f7, expected l0 feb43 ffc24 l1 010e3 ffa8c``, data tone
+       0
+   * - ``rst-copies-even`` (``resets``)
+     - The same with a LOOP write as a fourth copy and ``rst_n`` low for
+       100 cycles.
+     - passes
+   * - ``rst-ctrl-cleared`` (``resets``)
+     - Three copies (P = 1 in the last), ``rst_n`` low for 40 cycles with
+       CTRL cleared. Zero tones with a low cycle between each pair for 200
+       cycles after the rise must frame on no chain: no combined tone, no
+       status bit. Then P = 64 and CTRL = 15, and one symbol.
+     - ``BENCH FAIL resets: cycle 89652: output 59785 got l0 00000 00000
+       l1 00000 00000``, a combined tone of the zero tones
+   * - ``hreset-copies-odd`` (``resets``)
+     - Three copies, symbols at P = 40, then ``hresetn`` alone with the
+       whole set (P = 56, CTRL = 15) written again before the first copy.
+       ENABLE never falls, ACQ is set, and the first symbol after uses
+       P = 40, the second P = 56.
+     - passes
+   * - ``chain-release`` (``make chain-release``)
+     - ``cpe_chain`` alone, P = 1. Symbol 1 is released with 90 data tones
+       in (dropped for overflow), symbol 2 follows after 10 idle cycles and
+       is released 13 cycles after its PT-RS tone. Its first partial must
+       come within 30 cycles of that release, its 1,583 partials match
+       its tones (unit weights, zero phase), no partial comes before, and
+       ``st_drop`` pulses once, for symbol 1.
+     - ``FAIL no partial of symbol 2``, ``FAIL 1 st_drop pulses from
+       symbol 2 on``; ``st_drop`` at cycles 1175 and 2743, symbol 2 released
+       at 2690
+
+Where the rules leave a detail open, the model and the cases take this
+reading:
+
+* The discard after a window is 1,568 - P cycles, with P of the window's
+  symbol, counted from the end of the 8-cycle window. Cases keep at least
+  6 cycles from its end, and the new late cases are hundreds of cycles from
+  it.
+* A forgotten symbol's DROP comes within 60 cycles of its chain's next tone
+  0, and its window sets that chain's LATE as for any late chain. A
+  forgotten symbol has no covariance pass, and its chain is busy for channel
+  words until it is forgotten.
+* A dropped symbol takes no output slot, so ``part_valid`` stays low at the
+  partition's pins until the next kept symbol is released.
+* ``rst-copies-even`` and ``hreset-copies-odd`` are expected to pass on the
+  release 1.0 RTL as well, and they do (``rst-copies-even`` was run with
+  ``rst-copies-odd`` left out, and passed up to ``rst-ctrl-cleared``). The case with ``hresetn`` alone
+  would fail only if the ``clk`` side landed a holding register that differs
+  from what it holds, which the release 1.0 RTL does not show here.
 
 Not covered
 -----------

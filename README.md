@@ -53,6 +53,11 @@ run, are in `runs/` (`runs/earlier_figures.rst`, `runs/runs.csv`).
 Release 1.1 (partition budgets that bound the top, hold repair sized to
 need) is in progress; its work so far is in `runs/release_1_1_work_1.rst`.
 
+- The bench runs `chains` and `resets` and `make chain-release` fail on the
+  release 1.0 RTL. They hold new cases for a chain that misses a release, a
+  chain later than the discard, a chain rejoining at P below 8, and the copy
+  after `rst_n` alone, which the RTL of release 1.1 is to pass
+  (Verification, Open cases).
 - The top is not yet implemented against the budgets. The flow holds it to
   them through the partition's budget model and the constraints of
   `constraints/cpe_top_budgets.tcl` (Specification, Budgets at the top),
