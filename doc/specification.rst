@@ -315,7 +315,9 @@ The registers are in the ``hclk`` domain. A copy to ``clk`` is a request and
 acknowledge handshake from a holding register, which is loaded when the
 request rises and frozen until the acknowledge. A write during a copy sets a
 dirty bit, and another copy follows the acknowledge. After either reset a full
-copy runs, and the datapath stays disabled until it has landed. These rules
+copy runs. After ``rst_n`` the datapath stays disabled until it has landed,
+while after ``hresetn`` alone the ``clk`` domain runs on its settings until
+then. These rules
 fix the cases where a copy was lost after ``rst_n`` alone, or torn by a second
 write 2 ns after the first, so that P = 0x20 then 0x40 could land as 0x00 or
 0x60 (R3).
