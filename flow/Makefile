@@ -136,9 +136,9 @@ chain-check:
 
 # cpe_chain back end, from the placed database. Each stage runs the flow's
 # own step alone, so that a change to the RTL or the constraints does not
-# pull synthesis and placement in behind it. These stages run on six
-# threads, the count at which their results were recorded.
-BACKEND_CORES = 6
+# pull synthesis and placement in behind it. These stages run alone on the
+# machine, on twelve threads; a stage repeats exactly only at the same count.
+BACKEND_CORES = 12
 CHAIN_BACKEND = $(CHAIN) NUM_CORES=$(BACKEND_CORES)
 
 $(CHAIN_RESULTS)/4_cts.odb: $(CHAIN_RESULTS)/3_place.odb $(STAMPS)/chain-clock
