@@ -73,12 +73,12 @@ module cpe_chain #(
   // tags and FIFO
   logic             fifo_push;
   logic             fifo_pop;
-  logic [26:0]      head_entry;
+  logic             fifo_rewind;
+  logic [25:0]      head_entry;
   logic             fifo_empty;
   logic             fifo_full;
   logic             out_active;
   logic             out_drop;
-  logic             out_seen;
   logic [6:0]       out_p_m1;
   logic [15:0]      out_cos;
   logic [15:0]      out_sin;
@@ -201,13 +201,13 @@ module cpe_chain #(
     .fifo_full      (fifo_full),
     .fifo_pop       (fifo_pop),
     .fifo_push      (fifo_push),
+    .fifo_rewind    (fifo_rewind),
     .ph_valid       (ph_valid),
     .ph_cos         (ph_cos),
     .ph_sin         (ph_sin),
     .st_drop        (st_drop),
     .out_active     (out_active),
     .out_drop       (out_drop),
-    .out_seen       (out_seen),
     .out_p_m1       (out_p_m1),
     .out_cos        (out_cos),
     .out_sin        (out_sin),
@@ -228,8 +228,10 @@ module cpe_chain #(
     .rst_n      (reset_n),
     .scan_en    (scan_en),
     .flush      (~enable),
+    .mark       (ptrs_take & tone_zero),
+    .rewind     (fifo_rewind),
     .push       (fifo_push),
-    .push_entry ({tone, data_first}),
+    .push_entry (tone),
     .pop        (fifo_pop),
     .head_entry (head_entry),
     .empty      (fifo_empty),
@@ -243,7 +245,6 @@ module cpe_chain #(
     .enable          (enable),
     .out_active      (out_active),
     .out_drop        (out_drop),
-    .out_seen        (out_seen),
     .out_p_m1        (out_p_m1),
     .out_cos         (out_cos),
     .out_sin         (out_sin),

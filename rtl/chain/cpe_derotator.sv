@@ -1,11 +1,11 @@
 // Derotator
 //
-// A released symbol owns the next 1,584 - P output slots, from the second
-// cycle after its ph_valid pin register or right after the previous symbol's
-// last slot, so every chain that keeps the symbol streams it in the same
-// cycles. A slot of a kept symbol pops one tone and multiplies it by
-// cos - j sin, with the phase taken from the tag at the first slot. A dropped
-// symbol spends its slots silently and pops only the tones it left behind.
+// A kept symbol owns the next 1,584 - P output slots, from the cycle after its
+// release or right after the previous kept symbol's last slot, so every chain
+// that keeps the symbol streams it in the same cycles. A slot pops one tone
+// and multiplies it by cos - j sin, with the phase taken from the tag at the
+// first slot. A dropped symbol takes no slots, because its tones have already
+// been removed from the FIFO.
 module cpe_derotator (
   input  logic        clk,
   input  logic        rst_n,
@@ -14,13 +14,12 @@ module cpe_derotator (
 
   input  logic        out_active,
   input  logic        out_drop,
-  input  logic        out_seen,
   input  logic [6:0]  out_p_m1,
   input  logic [15:0] out_cos,
   input  logic [15:0] out_sin,
   output logic        out_done,
 
-  input  logic [26:0] head_entry,
+  input  logic [25:0] head_entry,
   input  logic        fifo_empty,
   output logic        fifo_pop,
 
@@ -36,8 +35,6 @@ module cpe_derotator (
 
   logic [10:0]        index_q;
   logic               slot_last;
-  logic               advance;
-  logic               flush_pop;
 
   logic               valid_0;
   logic               valid_1;
@@ -58,16 +55,14 @@ module cpe_derotator (
   // output slots
   assign slot_last = (index_q + {4'd0, out_p_m1}) == 11'd1582;
   assign emit      = out_active & ~out_drop & ~fifo_empty;
-  assign flush_pop = out_active & out_drop & out_seen & ~fifo_empty & ((index_q == 11'd0) | ~head_entry[0]);
-  assign advance   = emit | (out_active & out_drop);
-  assign fifo_pop  = emit | flush_pop;
-  assign out_done  = advance & slot_last;
+  assign fifo_pop  = emit;
+  assign out_done  = out_active & (out_drop | (emit & slot_last));
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !enable) begin
+    if (!rst_n || !enable || out_done) begin
       index_q <= 11'd0;
-    end else if (advance) begin
-      index_q <= slot_last ? 11'd0 : index_q + 11'd1;
+    end else if (emit) begin
+      index_q <= index_q + 11'd1;
     end
   end
 
@@ -97,7 +92,7 @@ module cpe_derotator (
   );
 
   always_ff @(posedge tone_clk) begin
-    tone_0 <= head_entry[26:1];
+    tone_0 <= head_entry;
   end
 
   cpe_clock_gate u_phase_gate (

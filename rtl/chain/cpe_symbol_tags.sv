@@ -1,11 +1,12 @@
 // Symbol tags
 //
 // Each symbol gets a tag at tone 0 with its P and PRB map and keeps it until
-// its data tones have left the FIFO and its covariance pass has started.
-// ph_valid releases the oldest unreleased tag and stores the phase in it, so
-// a symbol that waits behind the previous one keeps its phase there. The tag
-// also records whether the first data tone reached the FIFO and whether a tone
-// was lost to a full FIFO, which decides a drop.
+// its data tones have left the FIFO and its covariance pass has started. The
+// chain holds at most one unreleased symbol: ph_valid releases it and stores
+// the phase in its tag, and a tone 0 that finds it still unreleased forgets it
+// and reuses its tag. A symbol whose first data tone missed the FIFO, or that
+// lost a tone to a full FIFO, is dropped, and every drop or forget rewinds the
+// FIFO over the symbol's queued tones.
 module cpe_symbol_tags (
   input  logic        clk,
   input  logic        rst_n,
@@ -23,6 +24,7 @@ module cpe_symbol_tags (
   input  logic        fifo_full,
   input  logic        fifo_pop,
   output logic        fifo_push,
+  output logic        fifo_rewind,
 
   input  logic        ph_valid,
   input  logic [15:0] ph_cos,
@@ -31,7 +33,6 @@ module cpe_symbol_tags (
 
   output logic        out_active,
   output logic        out_drop,
-  output logic        out_seen,
   output logic [6:0]  out_p_m1,
   output logic [15:0] out_cos,
   output logic [15:0] out_sin,
@@ -69,12 +70,15 @@ module cpe_symbol_tags (
   logic        drop      [4];
 
   logic [1:0]  write_entry;
+  logic [1:0]  push_entry;
   logic [1:0]  current;
   logic [1:0]  release_entry;
   logic [1:0]  out_entry;
   logic [1:0]  cov_entry;
 
+  logic        unreleased;
   logic        release_now;
+  logic        forget;
   logic        release_drop;
   logic        current_released;
   logic        accept;
@@ -95,8 +99,14 @@ module cpe_symbol_tags (
   assign cov_entry     = cov_pointer_q[1:0];
 
   // release and drop decision
-  assign release_now  = ph_valid_q & enable & (release_pointer_q != write_pointer_q);
+  assign unreleased   = release_pointer_q != write_pointer_q;
+  assign release_now  = ph_valid_q & enable & unreleased;
   assign release_drop = ~seen[release_entry] | lost[release_entry];
+
+  // A tone 0 that finds the newest symbol unreleased forgets it and takes its
+  // tag. A release in the same cycle goes to the old symbol, which is dropped.
+  assign forget     = push & unreleased & ~release_now;
+  assign push_entry = forget ? current : write_entry;
 
   // data tones of the newest symbol
   assign accept    = data_take & ~drop[current] & ~lost[current];
@@ -107,8 +117,11 @@ module cpe_symbol_tags (
   // a tone lost after the release also drops the rest of the symbol
   assign current_released = (release_pointer_q + {2'd0, release_now}) == write_pointer_q;
 
+  // every drop and forget removes the symbol's queued tones at once
+  assign fifo_rewind = forget | (release_now & release_drop) | (lose & current_released);
+
   // pointers
-  assign write_next = write_pointer_q + {2'd0, push};
+  assign write_next = write_pointer_q + {2'd0, push & ~forget};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -119,7 +132,7 @@ module cpe_symbol_tags (
       st_drop           <= 1'b0;
     end else begin
       write_pointer_q <= write_next;
-      st_drop         <= (release_now & release_drop) | (lose & current_released);
+      st_drop         <= fifo_rewind;
       // a disable drops every tag whose covariance pass has not started
       if (!enable) begin
         release_pointer_q <= write_next;
@@ -149,7 +162,7 @@ module cpe_symbol_tags (
 
     cpe_clock_gate u_config_gate (
       .clk         (clk),
-      .enable      (push && write_entry == 2'(entry)),
+      .enable      (push && push_entry == 2'(entry)),
       .test_enable (scan_en),
       .gated_clk   (config_clk)
     );
@@ -175,7 +188,7 @@ module cpe_symbol_tags (
 
     // flags are cleared by the push, so they need no reset
     always_ff @(posedge clk) begin
-      if (push && write_entry == 2'(entry)) begin
+      if (push && push_entry == 2'(entry)) begin
         seen_q <= 1'b0;
         lost_q <= 1'b0;
         drop_q <= 1'b0;
@@ -206,7 +219,6 @@ module cpe_symbol_tags (
   // derotator side
   assign out_active = out_pointer_q != release_pointer_q;
   assign out_drop   = drop[out_entry] | lost[out_entry];
-  assign out_seen   = seen[out_entry];
   assign out_p_m1   = p_m1[out_entry];
   assign out_cos    = tag_cos[out_entry];
   assign out_sin    = tag_sin[out_entry];
