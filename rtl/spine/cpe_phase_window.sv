@@ -3,12 +3,14 @@
 // The first correlation of a symbol opens a window of that cycle and the eight
 // after it. We add each correlation into its panel sum as it arrives and close
 // early once every enabled chain has reported. A chain still missing at the
-// close is flagged late, and for the 256 cycles after the close every
-// correlation is discarded, so a late one never opens a window of its own.
+// close is flagged late, and for 1,568 - P cycles after the close every
+// correlation is discarded, which ends 8 cycles before the next symbol's
+// correlation can come from a chain that was in the window.
 module cpe_phase_window (
   input  logic             clk,
   input  logic             rst_n,
   input  logic [3:0]       enable,
+  input  logic [6:0]       p_m1,
 
   input  logic [3:0]       chain_corr_valid,
   input  logic [3:0][23:0] chain_corr_re,
@@ -32,7 +34,7 @@ module cpe_phase_window (
 
   logic             open;
   logic             discard;
-  logic [7:0]       count;
+  logic [10:0]      count;
   logic [3:0]       have;
   logic [3:0]       have_reacq;
   logic [3:0]       arrive;
@@ -67,21 +69,26 @@ module cpe_phase_window (
   assign seen_reacq = (have_reacq & {4{open}}) | (arrive & corr_reacq);
   assign close      = active & ((&(seen | ~enable)) | count[3]);
 
+  // The window counts up from 0, the discard down to 0. The discard lasts
+  // count + 1 = 1,568 - P cycles.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       open    <= 1'b0;
       discard <= 1'b0;
-      count   <= 8'd0;
+      count   <= 11'd0;
     end else if (close) begin
       open    <= 1'b0;
       discard <= 1'b1;
-      count   <= 8'd0;
+      count   <= 11'd1566 - {4'd0, p_m1};
     end else if (discard) begin
-      discard <= ~&count;
-      count   <= count + 8'd1;
+      if (count == 11'd0) begin
+        discard <= 1'b0;
+      end else begin
+        count <= count - 11'd1;
+      end
     end else if (active) begin
       open    <= 1'b1;
-      count   <= count + 8'd1;
+      count   <= count + 11'd1;
     end
   end
 

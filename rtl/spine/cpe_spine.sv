@@ -203,6 +203,7 @@ module cpe_spine (
     .clk             (clk),
     .rst_n           (core_rst_n),
     .enable          (enable),
+    .p_m1            (pair_cfg_p_m1[0]),
     .kp              (loop_kp),
     .ki              (loop_ki),
     .thresh          (loop_thresh),
