@@ -3,7 +3,9 @@
 // From the panel sums to ph_valid the symbol moves on a fixed schedule, kept
 // by a one-hot shift register started when the window closes. Counted from
 // the spine input register of the last correlation: panel sum 1 cycle,
-// vectoring 10, loop update 3, rotation 9 and the output register 1.
+// vectoring 10, loop update 3, rotation 9 and the output register 1. The
+// schedule starts at most once each 1,584 - P cycles, so that no release
+// comes before the previous symbol's last output slot.
 module cpe_phase_loop (
   input  logic             clk,
   input  logic             rst_n,
@@ -41,6 +43,9 @@ module cpe_phase_loop (
   logic [15:0] cos;
   logic [15:0] sin;
   logic [22:1] tick;
+  logic        start;
+  logic        waiting;
+  logic [10:0] spacing;
 
   cpe_phase_window u_window (
     .clk             (clk),
@@ -61,12 +66,32 @@ module cpe_phase_loop (
     .late            (late)
   );
 
-  // schedule: tick[k] is high k cycles after the panel sums
+  // Release spacing. A window that closes less than 1,584 - P cycles after
+  // the previous start waits with its sums held, because with P below 8 and
+  // no gap between symbols the chains would otherwise start before the last
+  // slot of the previous symbol. The next window cannot close in that time.
+  assign start = (sum_valid | waiting) & (spacing == 11'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      waiting <= 1'b0;
+      spacing <= 11'd0;
+    end else begin
+      waiting <= (sum_valid | waiting) & ~start;
+      if (start) begin
+        spacing <= 11'd1582 - {4'd0, p_m1};
+      end else if (spacing != 11'd0) begin
+        spacing <= spacing - 11'd1;
+      end
+    end
+  end
+
+  // schedule: tick[k] is high k cycles after the start
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tick <= '0;
     end else begin
-      tick <= {tick[21:1], sum_valid};
+      tick <= {tick[21:1], start};
     end
   end
 
