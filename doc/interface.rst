@@ -305,6 +305,15 @@ carries one combined tone for each data tone. Measured at the ports:
 Combined tones leave in data-tone order, one symbol after another, in the
 order their symbols arrived.
 
+The spine sends ``ph_valid`` no sooner than 1,584 - P cycles after the
+previous ``ph_valid``, where P is that of the previous release's symbol. A
+window that closes earlier is released at that cycle instead, with its phase
+and the adoption of the pending set. Every chain then starts the new symbol's
+data tones in the cycle after the previous symbol's last one, whether or not
+it had a symbol in the previous release. Only back-to-back symbols with P
+below 8 are delayed, by at most 8 - P cycles when the chains are within 8
+cycles of each other. The 33 and 48 cycles above grow by that delay.
+
 Late and stopped chains
 -----------------------
 
@@ -312,18 +321,46 @@ The spine opens a window when the first correlation of a symbol arrives. It
 includes every correlation that arrives in that cycle and the 8 cycles after
 it, and closes the window early once every enabled chain has reported. A
 chain that has not reported by then is left out of its panel's sum, and its
-late correlation, if it arrives within 256 cycles after the window closed, is
-discarded. The chain's LATE status bit is set once for that window, when
-it closes.
+LATE status bit is set once for that window, when it closes.
 
-At the release each chain's data FIFO must hold the first data tone of the
-symbol. A chain whose FIFO is empty at the release, or which has data tones of
-the released symbol queued when the FIFO is full (64 entries), drops the rest
-of the symbol: its partials are 0 until its next tone 0, and its DROP status
-bit is set. The other chains continue unharmed. A chain with no unreleased
-symbol (no PT-RS tone received since its last release) ignores ``ph_valid``.
-A chain that stops sending tones sends no correlation and is left out of
-every window.
+After the close the spine discards every correlation for 1,568 - P cycles,
+where P is that of the closed window's symbol. The next symbol's first
+correlation from a chain that was in the window cannot arrive sooner than
+1,577 - P cycles after the close (1,584 tones at one a cycle, at least one
+PT-RS tone in the next symbol, and a window of at most 8 cycles), so the
+discard ends 8 cycles before it. A chain whose last PT-RS tone comes 9 to
+1,576 - P cycles after that of the first chain of the window therefore never
+opens a window of its own. A chain later than that cannot be told from an
+early start of the next symbol.
+
+Each chain holds at most one unreleased symbol, from its tone 0 to its
+release, and ``ph_valid`` releases it. A chain with no unreleased symbol
+ignores ``ph_valid``. At the release the chain's data FIFO must hold the first
+data tone of the symbol, and no data tone of the symbol may have been lost to
+a full FIFO (64 entries). Otherwise the chain drops the symbol. A chain whose
+symbol misses its window or its release loses that symbol only. It adds 0 to
+every combined tone of the symbol, takes part again from its next tone 0, and
+the other chains' combined tones are unharmed. DROP is set once for such a
+symbol, and DROPCNT counts it once:
+
+- at the release, when the first data tone is not in the FIFO or a data tone
+  has already been lost;
+- at the loss, when a data tone of a released symbol is lost to a full FIFO;
+- at the chain's next tone 0, when the symbol was never released. The chain
+  forgets the symbol then and takes none of its tones.
+
+A ``ph_valid`` that reaches a chain in the same cycle as its next tone 0
+(both sampled at the same edge at the partition pins) still releases the old
+symbol, which is then dropped. A chain that had no symbol in a release, or
+dropped it, starts the next symbol in the same cycle as the other chains. A
+chain that stops sending tones sends no correlation and is left out of every
+window.
+
+For example, with P = 32 and chain 1 starting a symbol 92 cycles after the
+other three, its correlation is discarded and the release comes before its
+tone 0, so it ignores ``ph_valid``. The three other chains give 1,552 combined
+tones. Chain 1's symbol is forgotten at its next tone 0 with one DROP, and it
+is released with the others from that symbol on.
 
 Load port
 ---------
@@ -581,7 +618,7 @@ serves all four placements.
      - symbol correlation, once a symbol; ``corr_reacq`` marks a channel commit
    * - ``ph_valid``, ``ph_cos[15:0]``, ``ph_sin[15:0]``
      - in
-     - release of the oldest unreleased symbol, with its phase
+     - release of the chain's unreleased symbol, with its phase
    * - ``part_valid``, ``part_l0_re[17:0]``, ``part_l0_im[17:0]``,
        ``part_l1_re[17:0]``, ``part_l1_im[17:0]``
      - out
@@ -611,3 +648,9 @@ serves all four placements.
 
 The spine holds 8 channel credits and 4 weight credits for each chain and
 sends a load word only with a credit, so the partition never refuses a word.
+
+The FIFO read of a kept symbol's first data tone comes 2 cycles after
+``ph_valid`` at the pin, or in the cycle after the previous kept symbol's last
+data tone if that is later. The second case arises only at the partition
+standing alone, because the spine spaces its releases (section Throughput and
+latency). A dropped or forgotten symbol takes no output cycles.

@@ -62,9 +62,11 @@ each other.
    next symbol.
 
 The four chains are released in the same cycle, and each FIFO starts at its
-symbol's first data tone. The partials of one data tone therefore reach
-the spine together, whatever the chains' skew at ingress. The data FIFOs are
-also the deskew buffers, and the combiner needs no alignment stage.
+symbol's first data tone. The spine spaces its releases by at least
+1,584 - P cycles, so the previous symbol's data tones have left every FIFO by
+then. The partials of one data tone therefore reach the spine together,
+whatever the chains' skew at ingress. The data FIFOs are also the deskew
+buffers, and the combiner needs no alignment stage.
 
 Chain partition
 ---------------
@@ -81,7 +83,18 @@ correlator and are written into the PT-RS buffer, 128 x 26 flops with one
 entry for each PT-RS tone (P is at most 128). Data tones go into the data
 FIFO, 64 x 26 flops. The symbol's P and PRB map are taken at tone 0 and travel
 with the symbol as a tag beside the FIFO, and the covariance pass uses the same
-tag.
+tag. There are four tags, because a symbol keeps its tag until its covariance
+pass has started.
+
+A chain holds at most one unreleased symbol. ``ph_valid`` releases it and
+stores the phase in its tag. If the chain's next tone 0 finds it still
+unreleased, the symbol is forgotten: the new symbol takes its tag and
+``st_drop`` pulses. The FIFO notes its write pointer at each tone 0, and a
+forget or a drop rewinds the write pointer to that note. This removes exactly
+the newest symbol's queued tones, since they are the last ones written and
+none of them has been read, and the older symbols' tones stay in place. A
+dropped symbol refuses its remaining data tones, and so does a symbol whose
+tone was lost to a full FIFO.
 
 =====  ============================================================
 cycle  stage
@@ -121,16 +134,22 @@ Derotator
 ~~~~~~~~~
 
 The derotator holds data tones in the FIFO until ``ph_valid`` releases their
-symbol. The phase arrives in the ``ph_`` pin register. If the FIFO output is
-still in the previous symbol, the new phase waits in a pending phase register
-until the output crosses the symbol boundary. A chain whose FIFO is empty at
-the release, or overflows, drops the rest of the symbol and pulses
-``st_drop`` (the Interface document, section Late and stopped chains).
+symbol. A kept symbol owns the next 1,584 - P output slots, from the cycle
+after the release, and each slot reads one tone. If the previous kept symbol
+is still in its slots, the new symbol starts right after its last slot and
+its phase waits in its tag. This happens only at the partition standing
+alone, because the spine spaces its releases. A symbol dropped at its release
+(first data tone not in the FIFO, or a tone lost to a full FIFO) takes no
+slots, because its tones have already been rewound out of the FIFO. A tone
+lost in the release cycle drops the symbol in the same way. Later losses
+cannot happen, since from the cycle after the release a kept symbol reads a
+tone in every cycle in which the FIFO holds one. Every drop pulses ``st_drop`` (the Interface
+document, section Late and stopped chains).
 
 =====  ============================================================
 cycle  stage
 =====  ============================================================
-1      FIFO read, symbol boundary check against the pending phase
+1      FIFO read, slot count
 2      four 13 x 16 products with cos and sin
 3      sums and shift, y' register
 =====  ============================================================
@@ -205,7 +224,13 @@ Readback
 Phase loop
    Placed at the middle of the spine, level with the die centre, so the
    ``corr_`` and ``ph_`` paths of the north and south pairs are equal. Its
-   stages are listed under Phase-loop latency. The vectoring CORDIC is shared
+   stages are listed under Phase-loop latency. The window logic discards
+   correlations for 1,568 - P cycles after each close, and the schedule to
+   ``ph_valid`` starts at most once each 1,584 - P cycles, with a closed
+   window's sums held until then (the Interface document, sections Late and
+   stopped chains, and Throughput and latency). Both counts take P from the
+   adopted settings that the spine sends to the chains, which at a close
+   still hold the P of the closing window's symbol. The vectoring CORDIC is shared
    by the two panels, with panel B one cycle behind. The rotation CORDIC has
    one lane for each panel, and both pairs leave in the same cycle. The
    frequencies and predictions are updated after the phases leave, off the
@@ -385,7 +410,9 @@ The data FIFO is sized from the same table. The chain that finishes its PT-RS
 tones first waits at most 41 cycles, so it holds at most 41 data tones at its
 release, plus one or two that arrive while the release passes the ``ph_`` pin
 register. We add a reserve of one more skew window (8 entries) and round 49 up
-to the next power of two, which gives 64 entries.
+to the next power of two, which gives 64 entries. The release spacing can
+hold back-to-back symbols with P below 8 for up to 8 - P more cycles, which
+the reserve covers.
 
 Floorplan
 ---------
