@@ -79,6 +79,14 @@ need) is in progress; its work so far is in `runs/release_1_1_work_1.rst`.
   optimistic by up to 14 ps at FF; the flat report is the one to read.
 - The partition ECO repairs slew 30% below the limit; sign-off's DRC draws
   273 of the top's 1365 windows.
+- The RTL now forgets a chain's symbol that is still unreleased at its next
+  tone 0, gives dropped symbols no output slots, discards correlations for
+  1,568 - P cycles after a window and spaces releases by 1,584 - P cycles
+  (Interface, Late and stopped chains, and Throughput and latency). On it
+  `signoff` passed lock, design and bench only, the bench has no case for
+  these rules yet, and neither level has been implemented from it. A chain
+  more than 1,576 - P cycles behind the first chain of a window can still
+  open a window of its own.
 
 CI (`make ci`) passed in 857 s at the landing of commit d046b84.
 
