@@ -31,7 +31,7 @@ vectors:
 # Once the partition is placed globally, its CI gates, its early run and the
 # top's early run (which needs the partition placed and its views written)
 # go side by side.
-ci: ci-function ci-gates ci-chain-early ci-top-early
+ci: ci-function chain-release ci-gates ci-chain-early ci-top-early
 
 ci-function:
 	$(SIGNOFF) run signoff/cpe_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(OUT)/ci-top-function

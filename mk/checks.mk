@@ -39,7 +39,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))logging.mk
 .PHONY: check-xprop check-xprop-bad check-scan check-scan-bad
 
 checks: check-flat-timing check-clock-tree flat-reports check-hold-buffers check-vt-mix check-outline check-ir-shared \
-        check-xprop check-scan
+        check-xprop check-scan chain-release
 
 checks-bad: check-flat-timing-bad check-clock-tree-bad flat-reports-bad check-hold-buffers-bad check-vt-mix-bad check-outline-bad \
             check-ir-shared-bad check-xprop-bad check-scan-bad
