@@ -18,14 +18,40 @@ flow top-floorplan-picture`.*
 
 ## Status
 
-**Release 1.0 is signed off.** It is the design of commit d046b84: run
-clean_build_7, a `make signoff` of that commit from empty build folders in
-two clones, gave `SIGNOFF PASS` for `cpe_chain` (28 checks) and for
-`cpe_top` (29 checks), passed every project check, and failed every check on
-its broken input, with the same logs, verdicts and figures in both clones
-(record `runs/clean_build_7.rst`). The commits after d046b84 change only
-records, documents and the list of open sign-off items, which is now empty.
-The RTL is frozen at commit d1a0706.
+**Release 1.0 is signed off.** It is the design of commit d046b84 (RTL of
+commit d1a0706), and it builds from that commit: run clean_build_7, a `make
+signoff` of d046b84 from empty build folders in two clones, gave `SIGNOFF
+PASS` for `cpe_chain` (28 checks) and for `cpe_top` (29 checks), passed
+every project check, and failed every check on its broken input, with the
+same logs, verdicts and figures in both clones (record
+`runs/clean_build_7.rst`).
+
+**Release 1.1 is being laid out.** The head carries RTL that mends four
+cases which release 1.0 gets wrong, with a bench case for each (Verification,
+Late, stopped and reset chains):
+
+- a chain whose symbol misses its release loses that symbol only, where it
+  used to stay one symbol behind until disabled;
+- a chain hundreds of cycles late no longer opens a window of its own and
+  mixes its partials into the other chains' tones;
+- with P below 8, a chain that rejoins after a stopped symbol starts in the
+  same cycle as the others;
+- after `rst_n` alone (or `hresetn` alone) no stale copy of the registers
+  lands in the `clk` domain.
+
+The rules are in the Interface (Late and stopped chains; Resets). The flow
+of release 1.1 is release 1.0's with two changes: the partition's ECO keeps
+hold margins of 6 ps, and 9 ps at RAM inputs, derived from the moves of
+release 1.0's ECO round (run partition_eco_margins_1), and the flow's own
+static drop analysis is left out (sign-off's is the drop figure). The top's
+flow reads the partition's views with a 30 ps hold margin, as in release
+1.0. The budget models that would hold the top to the partition budgets
+stay switched off (`TOP_PARTITION_MODEL`), because run budget_top_1 did not
+close on them. Run clean_build_8, a `make signoff` of commit f461431 from an
+empty build folder, is the release run; until its record is in
+`runs/`, release 1.1 is not signed off.
+
+The targets of release 1.0:
 
 | target (Specification) | limit | release 1.0 (run clean_build_7, commit d046b84) | result |
 |---|---|---|---|
@@ -50,48 +76,31 @@ run, are in `runs/` (`runs/earlier_figures.rst`, `runs/runs.csv`).
 
 ## Open
 
-Release 1.1 (partition budgets that bound the top, hold repair sized to
-need) is in progress; its work so far is in `runs/release_1_1_work_1.rst`.
-
-- The bench runs `chains` and `resets` and `make chain-release` fail on the
-  release 1.0 RTL. They hold new cases for a chain that misses a release, a
-  chain later than the discard, a chain rejoining at P below 8, and the copy
-  after `rst_n` alone, which the RTL of release 1.1 is to pass
-  (Verification, Open cases).
-- The top is not yet implemented against the budgets. The flow holds it to
-  them through the partition's budget model and the constraints of
-  `constraints/cpe_top_budgets.tcl` (Specification, Budgets at the top),
-  but run budget_top_1 ended at -24.5 ps of setup and -322.7 ps of hold:
-  the constraints are absolute times taken from one scene and are wrong in
-  the other. They must count from the partition's clock pin.
-- `make rebudget` is now a check of `make signoff` and fails on release
-  1.0's layouts, where eight shares exceed their budgets (tb/pending). The
-  frame proof (`make budget-readback`, within 1 ps of rebudget's shares) has
-  not passed: on release 1.0's routed top the means agreed within 0.5 ps,
-  but `rx_` read 16.1 ps and `ph_` 3.9 ps off, and the output reading was
-  fixed afterwards and not rerun.
-- The partition's ECO hold margins are derived from measured moves (6 ps,
-  9 ps at RAM inputs); with them the partition signed off at 5.5% hold
-  buffers (run partition_eco_margins_1, +0.6 ps setup, +3.4 ps hold), but
-  neither the top nor flat timing has been run on it. The top's margins
-  (15 ps in the ECO, 10 ps at the partition pins) are not yet derived.
-- The hold-buffer census by class, the top ECO's incremental routing, the
+- Release 1.1 is not signed off until run clean_build_8 ends (see Status).
+- `make rebudget` is a check of `make signoff` and fails on release 1.0's
+  layouts, where eight partition-pin shares exceed their budgets
+  (`tb/pending`). The frame proof (`make budget-readback`) has not passed.
+- The top is not yet implemented against the partition budgets: on the
+  budget models (run budget_top_1) it ended at -24.5 ps of setup and
+  -322.7 ps of hold, because the constraints are absolute times taken from
+  one scene and are wrong in the other. They must count from the partition's
+  clock pin.
+- The top's hold margins (30 ps in the ECO on the views, 10 ps at the
+  partition pins on the budget models) are not derived from measured moves.
+  The hold-buffer census by class, the top ECO's incremental routing, the
   views' early clock-to-output arcs, supply pins in the Liberty views and
-  the timing back of the partition and TT hand-off SDCs are not done.
+  the timing back of the partition and TT hand-off SDCs are not done
+  (`runs/release_1_1_work_1.rst`).
 - The top's ECO does not converge on its own (release 1.0: round two starts
   at -57.8 ps, the VT step closes to +5.6 ps).
 - Hold across the partition boundary read on the Liberty views is
   optimistic by up to 14 ps at FF; the flat report is the one to read.
 - The partition ECO repairs slew 30% below the limit; sign-off's DRC draws
   273 of the top's 1365 windows.
-- The RTL now forgets a chain's symbol that is still unreleased at its next
-  tone 0, gives dropped symbols no output slots, discards correlations for
-  1,568 - P cycles after a window and spaces releases by 1,584 - P cycles
-  (Interface, Late and stopped chains, and Throughput and latency). On it
-  `signoff` passed lock, design and bench only, the bench has no case for
-  these rules yet, and neither level has been implemented from it. A chain
-  more than 1,576 - P cycles behind the first chain of a window can still
-  open a window of its own.
+- A chain whose last PT-RS tone comes more than 1,576 - P cycles after that
+  of the first chain of a window can still open a window of its own: it
+  cannot be told from an early start of the next symbol (Interface, Late and
+  stopped chains).
 
 CI (`make ci`) passed in 857 s at the landing of commit d046b84.
 
