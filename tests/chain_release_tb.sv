@@ -1,4 +1,4 @@
-// cpe_chain alone: a symbol dropped at a late release must not delay the next one
+// cpe_chain alone: dropped symbols around a kept one must neither delay nor cut it
 module chain_release_tb;
   timeunit 1ns;
   timeprecision 1ps;
@@ -11,6 +11,8 @@ module chain_release_tb;
   localparam int IDLE = 10;
   localparam int RELEASE_LAG = 13;      // spine release after the last PT-RS tone
   localparam int FIRST_PARTIAL_MAX = 30;
+  localparam int P_3 = 16;
+  localparam int EARLY_RELEASE = 3;     // symbol 3 released before its first data tone
   localparam int WEIGHT_CREDITS = 4;
   localparam logic [15:0] UNITY_COS = 16'd16384;
 
@@ -19,6 +21,7 @@ module chain_release_tb;
   logic [25:0] rx_data = '0;
   logic        rx_valid = 0;
   logic        cfg_enable = 0;
+  logic [6:0]  cfg_p_m1 = 7'(P - 1);
   logic        corr_valid, corr_reacq;
   logic [23:0] corr_re, corr_im;
   logic        ph_valid = 0;
@@ -35,7 +38,7 @@ module chain_release_tb;
 
   cpe_chain dut (
     .clk, .rst_n, .rx_data, .rx_valid, .cfg_enable,
-    .cfg_p_m1(7'(P - 1)), .cfg_prb_first(8'd0), .cfg_prb_step(8'd1), .cfg_prb_pair(1'b0),
+    .cfg_p_m1, .cfg_prb_first(8'd0), .cfg_prb_step(8'd1), .cfg_prb_pair(1'b0),
     .corr_valid, .corr_re, .corr_im, .corr_reacq,
     .ph_valid, .ph_cos, .ph_sin,
     .part_valid, .part_l0_re, .part_l0_im, .part_l1_re, .part_l1_im,
@@ -54,9 +57,11 @@ module chain_release_tb;
   int failures = 0;
   int drops_before = 0;
   int drops_after = 0;
+  int drops_symbol_3 = 0;
   int stray_partials = 0;
   int release_1 = -1;
   int release_2 = -1;
+  int release_3 = -1;
   int symbol_2_tone0 = -1;
   int first_partial = -1;
   int partials = 0;
@@ -100,8 +105,10 @@ module chain_release_tb;
   always @(posedge clk)
     if (rst_n && wl_weight_free) weights_freed <= weights_freed + 1;
 
-  task automatic send_symbol(input int symbol, input int release_after);
+  // next_p is taken by the next symbol's tone 0
+  task automatic send_symbol(input int symbol, input int release_after, input int next_p = P);
     for (int k = 0; k < TONES; k++) begin
+      if (k == 1) cfg_p_m1 = 7'(next_p - 1);
       rx_valid = 1;
       rx_data = {tone_i(symbol, k), tone_q(symbol, k)};
       if (k == 0 && symbol == 2) symbol_2_tone0 = cycle + 1;
@@ -110,7 +117,8 @@ module chain_release_tb;
         ph_cos = UNITY_COS;
         ph_sin = '0;
         if (symbol == 1) release_1 = cycle + 1;
-        else release_2 = cycle + 1;
+        else if (symbol == 2) release_2 = cycle + 1;
+        else release_3 = cycle + 1;
       end
       tick();
     end
@@ -124,7 +132,8 @@ module chain_release_tb;
     if (rst_n && st_drop) begin
       $display("chain_release: st_drop at cycle %0d", cycle);
       if (symbol_2_tone0 < 0) drops_before++;
-      else drops_after++;
+      else if (release_3 < 0) drops_after++;
+      else drops_symbol_3++;
     end
     if (rst_n && part_valid) begin
       if (release_2 < 0 || cycle <= release_2) begin
@@ -162,7 +171,12 @@ module chain_release_tb;
     // symbol 1 is released with 90 data tones in, past its FIFO's 64
     send_symbol(1, P + LATE_RELEASE);
     repeat (IDLE) tick();
-    send_symbol(2, P - 1 + RELEASE_LAG);
+
+    // Symbol 3 follows symbol 2 back to back with P = 16 and is released 3
+    // cycles after its tone 0, while symbol 2 still streams its last partials.
+    // It is dropped there, and symbol 2 must still give every partial.
+    send_symbol(2, P - 1 + RELEASE_LAG, P_3);
+    send_symbol(3, EARLY_RELEASE);
     repeat (200) tick();
 
     if (first_partial < 0)
@@ -179,8 +193,10 @@ module chain_release_tb;
       fail($sformatf("%0d st_drop pulses for symbol 1, expected 1", drops_before));
     if (drops_after != 0)
       fail($sformatf("%0d st_drop pulses from symbol 2 on, expected 0", drops_after));
-    $display("chain_release: symbol 1 released at %0d, symbol 2 at %0d, its first partial at %0d",
-             release_1, release_2, first_partial);
+    if (drops_symbol_3 != 1)
+      fail($sformatf("%0d st_drop pulses from the release of symbol 3 on, expected 1", drops_symbol_3));
+    $display("chain_release: symbol 1 released at %0d, symbol 2 at %0d, its first partial at %0d, symbol 3 at %0d",
+             release_1, release_2, first_partial, release_3);
     if (failures == 0) $display("chain_release: PASS");
     $finish;
   end
