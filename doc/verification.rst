@@ -7,8 +7,8 @@ from the RTL. A Python model computes every combined tone, every readback
 beat and every register read of a run from the run's stimulus. The testbench
 ``cpe_top_tb`` plays that stimulus cycle by cycle and compares. The partition
 is tested where it stands, in all four placements, and one small bench of
-its own (``make chain-release``) checks how a dropped symbol hands over to
-the next one at its pins.
+its own (``make chain-release``) checks at its pins that dropped symbols
+before and after a kept one neither delay nor cut it.
 
 Reference model
 ---------------
@@ -338,12 +338,13 @@ The ids in the third column are the findings of the Design review document.
        ``rst_n`` 0 to 26 ``clk`` cycles after a write of P, each with a load
        and a request offered 0 to 3 cycles after the fall, and 8 with
        ``hresetn`` 0 to 7 ``hclk`` cycles after one, each followed by a
-       symbol. Last,
+       symbol. Then
        ``hresetn`` alone while the chains stay enabled, and software writes
        the whole set again (P from 61 to 48) before the first copy starts,
        CTRL last and taken 12 ``hclk`` cycles after the rise. Last come the
-       open cases ``rst-copies-odd``, ``rst-copies-even``,
-       ``rst-ctrl-cleared`` and ``hreset-copies-odd``.
+       copy cases ``rst-copies-odd``, ``rst-copies-even``,
+       ``rst-ctrl-cleared`` and ``hreset-copies-odd`` (see Late chains and
+       copies across resets).
      - R3, R4, R12, R1
      - outputs cut and resumed by segment; transfers taken in the reset
        window and lost; chain 3's queue credits after the reset; accesses
@@ -358,9 +359,9 @@ The ids in the third column are the findings of the Design review document.
        then only chain 0 sends a symbol. Panel errors are put at +178 and
        -174 degrees, then at -174 and +178. Chain 0 stops, is disabled, and
        is enabled again. Then 36 short ``rst_n`` pulses each follow the
-       PT-RS tones of a symbol on chain 1 alone. Last come the open cases
-       ``missed-release``, ``late-beyond-discard``, ``rejoin-p1`` and
-       ``rejoin-p7``.
+       PT-RS tones of a symbol on chain 1 alone. Last come the late-chain
+       cases ``missed-release``, ``late-beyond-discard``, ``rejoin-p1`` and
+       ``rejoin-p7`` (see Late chains and copies across resets).
      - R5, R6
      - no loss at 8 cycles, LATE and DROP with their counters, coasting, the
        disabled chain adding 0, e_d continuous across the half turn, LATE
@@ -382,10 +383,9 @@ The ids in the third column are the findings of the Design review document.
 Results
 -------
 
-On the release 1.0 RTL every run passed, also with ``RANDOM_START=1``, until
-the cases for late and stopped chains and for copies across ``rst_n`` were
-added to ``chains`` and ``resets`` (see Open cases). The figures below are
-from before those cases:
+Every run passes on the RTL of commit f461431, and so does ``make
+chain-release``. The figures below are from one ``tb/run.sh`` of all seven
+runs at that commit, which took 27.2 s together on a loaded machine:
 
 .. list-table::
    :header-rows: 1
@@ -396,34 +396,38 @@ from before those cases:
      - figure
    * - ``workload``
      - 39,955
-     - 2.8 s
+     - 3.1 s
      - tones_per_cycle 0.9987
    * - ``loads``
      - 33,780
-     - 2.3 s
-     - window_loads 1, window_tones 4
+     - 2.5 s
+     - window_loads 1, window_requests 0, window_tones 4
    * - ``config``
      - 37,080
-     - 2.2 s
+     - 2.6 s
      -
    * - ``status``
      - 25,696
-     - 1.7 s
+     - 1.8 s
      -
    * - ``resets``
-     - 88,948
-     - 5.8 s
+     - 107,352
+     - 8.3 s
      - window_loads 16, window_requests 15, window_tones 12
    * - ``chains``
-     - 49,876
-     - 3.1 s
-     - window_tones 144
+     - 84,784
+     - 6.7 s
+     - window_loads 0, window_requests 0, window_tones 144
    * - ``framing``
      - 24,398
-     - 1.7 s
+     - 2.1 s
      -
 
-The seven runs take 20 to 24 s together on this machine, single-threaded.
+``make chain-release`` at the same commit prints "symbol 1 released at 1174,
+symbol 2 at 2690, its first partial at 2696" and PASS. Symbol 3 of that test
+was added later (see Mutants), and the test then also prints "symbol 3 at
+4264".
+
 The RTL takes every load and request offered 0 to 3 cycles after ``rst_n``
 falls while its port is free, and its outputs fall in the 4th cycle, which is
 the latest that the Interface allows.
@@ -431,10 +435,13 @@ the latest that the Interface allows.
 Mutants
 -------
 
-The sign-off mutant check was run on both levels with ``--only
-bench,mutants``. It draws 30 mutants over all modules and 20 in control
-logic. At the ``cpe_chain`` level the mutant sits in all four partitions of
-the top bench.
+The sign-off function checks (``signoff run`` with ``--only
+lock,design,bench,coverage,mutants``) were run on both levels at commit
+f461431, and every step passed. The mutant check draws 30 mutants over all
+modules and 20 in control logic, and runs them against the top bench only. At
+the ``cpe_chain`` level the mutant sits in all four partitions of the top
+bench. One ``cpe_chain`` mutant of the first draw (13, an address bit of the
+channel RAM inverted at the macro pin) was set aside by the tool's own rule.
 
 .. list-table::
    :header-rows: 1
@@ -495,6 +502,10 @@ survivors are caught as follows:
    * - drop flag of tag entry 0 never set
      - ``chains``
      - chain 3 keeps a symbol that it must drop
+   * - ``cpe_chain`` control 92: release match of tag entry 1 stuck at 1
+     - ``make chain-release``
+     - "FAIL 1574 partials of symbol 2, expected 1583", because the drop of
+       symbol 3 cuts the last 9 partials of symbol 2
 
 The checks of the reset window were seen to fail in the same way, on hand
 changes to the spine's reset and on damaged vector files:
@@ -529,8 +540,28 @@ changes to the spine's reset and on damaged vector files:
        cycles before the fall
      - fails on its response beat in the window
 
-These survive, and we found no test within the specification that catches
-them:
+The former ``cpe_top`` survivor 91 (chain 3's derotator spends a slot with an
+empty FIFO) is no longer drawn, because the derotator was rewritten for the
+late-chain rules.
+
+Control mutant 92 of ``cpe_chain`` only shows where a chain releases a symbol
+while an older kept symbol, held in tag entry 1, still has output slots. At
+the top this never happens. A kept symbol's first data tone is in the FIFO at
+its release and its tones arrive one a cycle, so its 1,584 - P slots run
+without a stall and end in the cycle of the next release at the latest,
+because the spine spaces its releases by 1,584 - P cycles. In that cycle the
+old symbol's last slot and the flag update take the same edge, so the last
+partial still leaves. The ``chains`` run has six such releases (the
+``rejoin-p1`` and ``rejoin-p7`` symbols), and a probe on a copy of the RTL
+found no release in any of the seven runs after which an older symbol was
+still streaming. At the partition standing alone the spine's spacing does not
+hold, and the Interface lets a release come while the previous kept symbol
+streams, so ``make chain-release`` now catches it (table above). The sign-off
+draw counts only the top bench, so 92 still stands as a survivor in its
+figures.
+
+These survive the top bench, and we found no test within the Interface that
+catches them there:
 
 .. list-table::
    :header-rows: 1
@@ -538,17 +569,24 @@ them:
 
    * - mutant
      - reason
-   * - ``cpe_top`` control 91: chain 3 derotator spends a slot with an empty
-       FIFO
-     - A kept symbol's FIFO runs empty only after a gap inside its data tones
-       that is longer than its lead, which the ingress protocol forbids and
-       the Interface leaves undefined.
    * - ``cpe_top`` control 106: combiner ``pair_valid`` without reset
      - ``part_valid`` is cleared in the first cycle of the spine's reset and
        ``pair_valid`` follows in the next, while ``cmb_valid``, whose
        register takes the synchronised reset one cycle earlier, is held low
        until 3 cycles after ``rst_n`` rises. It would show only with
        ``rst_n`` shorter than 3 cycles, and the minimum is 4.
+   * - ``cpe_top`` control 109: chain 3's derotator reads its weight word on
+       every data tone instead of once a pair
+     - Both reads of a pair address the same word, so the second read
+       returns a different value only when a load of that word lands between
+       them. Such a load is accepted less than 24 cycles before the pair's
+       first tone, where the Interface lets the pair see the load or not, so
+       the model refuses it and no exact expected tone exists. The extra
+       reads also take one more cycle of each 8 from the bank, but every
+       load is still written within the 24 cycles that the Interface gives,
+       so ``wl_ready`` stays within what the Interface allows. Catching it
+       would need a check that both tones of a pair use the same word, old or
+       new, which the expected-tone file cannot express.
    * - ``cpe_chain`` 0: commit flag of channel entry 4 with address bit 10
        stuck at 1
      - Only targets 0 and 5 enter the queue, and for both the flag comes out
@@ -556,23 +594,17 @@ them:
    * - ``cpe_chain`` 14: weight bank 0 enabled while idle
      - The capture register takes the RAM output only in the cycle after a
        real read. Equivalent at the ports.
-   * - ``cpe_chain`` control 92 (``cpe_symbol_tags``): the release match
-       of tag entry 1 stuck at 1, so that its ``drop_q`` follows every
-       release
-     - It shows only if a release of another tag comes while entry 1 still
-       has slots or data tones: a release inside the last slots of the
-       previous symbol (P = 1 after a larger P, with that symbol dropped) or
-       a chain more than P + 48 cycles late that holds two unreleased
-       symbols. The outcome of both rests on release times that the
-       Interface only bounds, so the model refuses them.
+   * - ``cpe_chain`` control 92 (``cpe_symbol_tags``): the release match of
+       tag entry 1 stuck at 1, so that its ``drop_q`` follows every release
+     - At the top no release comes while an older symbol still has slots
+       (see above). Caught by ``make chain-release``, which the sign-off draw
+       does not run.
 
 Readings of the interface
 -------------------------
 
 Where the Interface document leaves a choice, the model takes this reading:
 
-* LOOP and THRESH adopted at the ``ph_valid`` of symbol n first apply to the
-  loop update of symbol n + 1.
 * Channel words may be written after a reset or an enable before the first
   tone 0, as the accumulator is idle then.
 * Reserved register bits read 0 unless written with ones, after which they
@@ -590,103 +622,124 @@ Where the Interface document leaves a choice, the model takes this reading:
 * No channel word leaves its queue between tone 0 and the earliest end of
   the covariance pass, 2P cycles after the earliest release. The ``wl_ready``
   windows rest on this.
+* A forgotten symbol's DROP comes within 60 cycles of its chain's next tone
+  0, and its chain counts as busy for channel words until it is forgotten.
+* The 1,568 - P cycles of the discard are counted from the end of the 8-cycle
+  window. Cases keep at least 6 cycles from the end of the discard, and the
+  late cases below are hundreds of cycles from it.
 
-Open cases
-----------
+Late chains and copies across resets
+------------------------------------
 
-These cases follow the rules for late chains, releases and the copy after
-``rst_n`` that release 1.1 of the RTL is to meet. On the release 1.0 RTL
-``chains`` and ``resets`` stop at the first of them (``make bench``), and
-``make chain-release`` fails. Each case was also run on its own by leaving
-out the cases before it (``generate.py --leave-out NAME``) into a scratch
-folder. The combined tones are checked by order and value, with the first
-tone of each symbol within 64 cycles of its last PT-RS tone at the first
-chain.
+These cases check the rules for late and stopped chains, for releases of
+back-to-back symbols with small P, and for configuration copies across
+``rst_n`` and ``hresetn``. They come last in ``chains`` and ``resets``, and
+``make chain-release`` checks the partition at its own pins. The combined
+tones are checked by order and value, with the first tone of each symbol
+within 64 cycles of its last PT-RS tone at the first chain.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 42 36
+   :widths: 24 14 62
 
-   * - case (run)
+   * - case
+     - run
      - stimulus and expected result
-     - release 1.0 RTL
-   * - ``missed-release`` (``chains``)
+   * - ``missed-release``
+     - ``chains``
      - P = 32, 10 idle cycles before each symbol. Chain 1 starts symbol 2
        92 cycles after the others and symbol 8 150 cycles after. Chain 1
        loses only those two symbols: LATE in their windows, one DROP at its
        next tone 0 each, and all four chains in symbols 3 to 7, 9 and 10.
-     - ``BENCH FAIL chains: cycle 52989: output 83664 got l0 ffe43 ff7ec
-       l1 00372 ffa77, expected l0 0078d ff42e l1 000ea ffc89``, data tone 0
-       of symbol 3
-   * - ``late-beyond-discard`` (``chains``)
+   * - ``late-beyond-discard``
+     - ``chains``
      - P = 32. Chain 2 starts a symbol 300 cycles after chains 0, 1 and 3,
        and the next symbol in step after a gap. That symbol has 1,552
        combined tones from chains 0, 1 and 3, and chain 2 sets LATE, then
        DROP at its next tone 0.
-     - ``BENCH FAIL chains: cycle 52101: output 82412 got l0 feaf9 ffa23
-       l1 005d4 00739, expected l0 fed00 fff84 l1 0041c 00f49``, data tone
-       300
-   * - ``rejoin-p1``, ``rejoin-p7`` (``chains``)
+   * - ``rejoin-p1``, ``rejoin-p7``
+     - ``chains``
      - Three back-to-back symbols at P = 1 and at P = 7, chain 3 idle for the
-       second. Every combined tone sums one data tone, chain 3 adds 0 to
-       symbol 2.
-     - P = 1: ``cycle 52846: output 83719 got l0 fe932 00137 l1 0007f
-       0057b, expected l0 fe2ac fff4f l1 ffb6a 005d6``; P = 7: ``cycle
-       52852: output 83713``; both at data tone 1,576 of symbol 2
-   * - ``rst-copies-odd`` (``resets``)
+       second. Every combined tone sums one data tone, and chain 3 adds 0 to
+       symbol 2. The third symbol is released in the cycle of the second's
+       last output slot.
+   * - ``rst-copies-odd``
+     - ``resets``
      - Both resets, then PTRS = 31 and CTRL = 15 as copies of their own
-       (three since ``hresetn``). ``rst_n`` low for 60 cycles with PTRS
-       written with 63, CFGSTAT read LANDED, then one symbol, which must
-       use P = 64.
-     - ``BENCH FAIL resets: cycle 90083: output 59785 got l0 ff16d 0136c
-       l1 00727 ff9f7, expected l0 feb43 ffc24 l1 010e3 ffa8c``, data tone
-       0
-   * - ``rst-copies-even`` (``resets``)
+       (three since ``hresetn``). ``rst_n`` is low for 60 cycles while PTRS
+       is written with 63, CFGSTAT reads LANDED, and the one symbol after
+       must use P = 64.
+   * - ``rst-copies-even``
+     - ``resets``
      - The same with a LOOP write as a fourth copy and ``rst_n`` low for
        100 cycles.
-     - passes
-   * - ``rst-ctrl-cleared`` (``resets``)
-     - Three copies (P = 1 in the last), ``rst_n`` low for 40 cycles with
-       CTRL cleared. Zero tones with a low cycle between each pair for 200
-       cycles after the rise must frame on no chain: no combined tone, no
-       status bit. Then P = 64 and CTRL = 15, and one symbol.
-     - ``BENCH FAIL resets: cycle 89652: output 59785 got l0 00000 00000
-       l1 00000 00000``, a combined tone of the zero tones
-   * - ``hreset-copies-odd`` (``resets``)
+   * - ``rst-ctrl-cleared``
+     - ``resets``
+     - Three copies (P = 1 in the last), then ``rst_n`` low for 40 cycles
+       with CTRL cleared. Zero tones with a low cycle between each pair for
+       200 cycles after the rise must frame on no chain, so there is no
+       combined tone and no status bit. Then P = 64 and CTRL = 15, and one
+       symbol.
+   * - ``hreset-copies-odd``
+     - ``resets``
      - Three copies, symbols at P = 40, then ``hresetn`` alone with the
        whole set (P = 56, CTRL = 15) written again before the first copy.
        ENABLE never falls, ACQ is set, and the first symbol after uses
        P = 40, the second P = 56.
-     - passes
-   * - ``chain-release`` (``make chain-release``)
-     - ``cpe_chain`` alone, P = 1. Symbol 1 is released with 90 data tones
-       in (dropped for overflow), symbol 2 follows after 10 idle cycles and
-       is released 13 cycles after its PT-RS tone. Its first partial must
-       come within 30 cycles of that release, its 1,583 partials match
-       its tones (unit weights, zero phase), no partial comes before, and
-       ``st_drop`` pulses once, for symbol 1.
-     - ``FAIL no partial of symbol 2``, ``FAIL 1 st_drop pulses from
-       symbol 2 on``; ``st_drop`` at cycles 1175 and 2743, symbol 2 released
-       at 2690
+   * - chain-release
+     - ``make chain-release``
+     - ``cpe_chain`` alone with unit weights and zero phase. Symbol 1 (P = 1)
+       is released with 90 data tones in and dropped for overflow. Symbol 2
+       follows after 10 idle cycles and is released 13 cycles after its
+       PT-RS tone. Its first partial must come within 30 cycles of that
+       release and its 1,583 partials must match its tones, with no partial
+       before. Symbol 3 (P = 16) follows back to back and is released 3
+       cycles after its tone 0, before its first data tone, so it is dropped
+       while symbol 2 still streams. ``st_drop`` pulses once for symbol 1
+       and once for symbol 3.
 
-Where the rules leave a detail open, the model and the cases take this
-reading:
+The cases were written before the RTL met these rules, and on the release
+1.0 RTL (commit d1a0706) they failed as listed below. ``chains`` and
+``resets`` stop at their first failure, so each case was also run on its own
+by leaving out the cases before it (``generate.py --leave-out NAME``) into a
+scratch folder. ``rst-copies-even`` and ``hreset-copies-odd`` passed there,
+as expected, because that RTL lands no stale holding register in them.
+Symbol 3 of chain-release was added after that record and was not run on
+that RTL.
 
-* The discard after a window is 1,568 - P cycles, with P of the window's
-  symbol, counted from the end of the 8-cycle window. Cases keep at least
-  6 cycles from its end, and the new late cases are hundreds of cycles from
-  it.
-* A forgotten symbol's DROP comes within 60 cycles of its chain's next tone
-  0, and its window sets that chain's LATE as for any late chain. A
-  forgotten symbol has no covariance pass, and its chain is busy for channel
-  words until it is forgotten.
-* A dropped symbol takes no output slot, so ``part_valid`` stays low at the
-  partition's pins until the next kept symbol is released.
-* ``rst-copies-even`` and ``hreset-copies-odd`` are expected to pass on the
-  release 1.0 RTL as well, and they do (``rst-copies-even`` was run with
-  ``rst-copies-odd`` left out, and passed up to ``rst-ctrl-cleared``). The case with ``hresetn`` alone
-  would fail only if the ``clk`` side landed a holding register that differs
-  from what it holds, which the release 1.0 RTL does not show here.
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - case
+     - first failing line on the release 1.0 RTL
+   * - ``missed-release``
+     - ``BENCH FAIL chains: cycle 52989: output 83664 got l0 ffe43 ff7ec l1
+       00372 ffa77, expected l0 0078d ff42e l1 000ea ffc89`` (data tone 0 of
+       symbol 3)
+   * - ``late-beyond-discard``
+     - ``BENCH FAIL chains: cycle 52101: output 82412 got l0 feaf9 ffa23 l1
+       005d4 00739, expected l0 fed00 fff84 l1 0041c 00f49`` (data tone 300)
+   * - ``rejoin-p1``
+     - ``cycle 52846: output 83719 got l0 fe932 00137 l1 0007f 0057b,
+       expected l0 fe2ac fff4f l1 ffb6a 005d6`` (data tone 1,576 of
+       symbol 2)
+   * - ``rejoin-p7``
+     - ``cycle 52852: output 83713`` (data tone 1,576 of symbol 2)
+   * - ``rst-copies-odd``
+     - ``BENCH FAIL resets: cycle 90083: output 59785 got l0 ff16d 0136c l1
+       00727 ff9f7, expected l0 feb43 ffc24 l1 010e3 ffa8c`` (data tone 0)
+   * - ``rst-copies-even``
+     - passed
+   * - ``rst-ctrl-cleared``
+     - ``BENCH FAIL resets: cycle 89652: output 59785 got l0 00000 00000 l1
+       00000 00000`` (a combined tone of the zero tones)
+   * - ``hreset-copies-odd``
+     - passed
+   * - chain-release
+     - ``FAIL no partial of symbol 2`` and ``FAIL 1 st_drop pulses from
+       symbol 2 on``, with ``st_drop`` at cycles 1175 and 2743 and symbol 2
+       released at 2690
 
 Not covered
 -----------
@@ -703,9 +756,10 @@ Not covered
   earliest start.
 * A late chain that keeps its symbol (skew of about 12 to 50 cycles), since
   whether its FIFO holds the first data tone at the release depends on the
-  release time. Only skews of 8 (included) and 56 (dropped) are run.
+  release time. Skews of 8 (included), 56 (dropped at the release), and 92,
+  150 and 300 (forgotten) are run.
 * A drop with the FIFO full, which the ingress protocol cannot provoke;
-  counters wrapping at 256 (LATE reaches 42 in ``chains``, DROP 4);
+  counters wrapping at 256, which no run reaches;
   ``COV_MACS`` = 2, which needs a parameter that the bench may not override.
 * A covariance pass during the sweep after ``rst_n``: the first symbol after a
   reset is always released after the sweep.
