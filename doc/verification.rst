@@ -624,9 +624,6 @@ Where the Interface document leaves a choice, the model takes this reading:
   windows rest on this.
 * A forgotten symbol's DROP comes within 60 cycles of its chain's next tone
   0, and its chain counts as busy for channel words until it is forgotten.
-* The 1,568 - P cycles of the discard are counted from the end of the 8-cycle
-  window. Cases keep at least 6 cycles from the end of the discard, and the
-  late cases below are hundreds of cycles from it.
 
 Late chains and copies across resets
 ------------------------------------
