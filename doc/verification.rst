@@ -437,11 +437,13 @@ Mutants
 
 The sign-off function checks (``signoff run`` with ``--only
 lock,design,bench,coverage,mutants``) were run on both levels at commit
-f461431, and every step passed. The mutant check draws 30 mutants over all
-modules and 20 in control logic, and runs them against the top bench only. At
-the ``cpe_chain`` level the mutant sits in all four partitions of the top
-bench. One ``cpe_chain`` mutant of the first draw (13, an address bit of the
-channel RAM inverted at the macro pin) was set aside by the tool's own rule.
+f461431, and again after symbol 3 was added to chain-release, with every
+step passing and the same figures both times. The mutant check draws 30
+mutants over all modules and 20 in control logic, and runs them against the
+top bench only. At the ``cpe_chain`` level the mutant sits in all four
+partitions of the top bench. One ``cpe_chain`` mutant of the first draw (13,
+an address bit of the channel RAM inverted at the macro pin) was set aside by
+the tool's own rule and redrawn.
 
 .. list-table::
    :header-rows: 1
