@@ -28,7 +28,7 @@ same logs, verdicts and figures in both clones (record
 
 **Release 1.1 is being laid out.** The head carries RTL that mends four
 cases which release 1.0 gets wrong, with a bench case for each (Verification,
-Late, stopped and reset chains):
+Late chains and copies across resets):
 
 - a chain whose symbol misses its release loses that symbol only, where it
   used to stay one symbol behind until disabled;
