@@ -68,7 +68,8 @@ CHAIN_FLOORPLAN_INPUTS = $(addprefix flow/scripts/,scan_swap.tcl chain_macros.tc
 CHAIN_PLACE_INPUTS = $(addprefix flow/scripts/,scan_stitch.tcl place_repair.tcl)
 CHAIN_CLOCK_INPUTS = flow/cpe_chain/backend.mk \
                      $(addprefix flow/scripts/,chain_cts.tcl chain_post_cts.tcl chain_clock_balance.tcl chain_clock_report.tcl)
-CHAIN_ECO_INPUTS = flow/cpe_chain/eco.mk $(addprefix flow/scripts/,chain_extract.tcl chain_eco.tcl eco_common.tcl endpoint_table.tcl chain_clock_balance.tcl)
+CHAIN_ECO_INPUTS = flow/cpe_chain/eco.mk $(addprefix flow/scripts/,chain_extract.tcl chain_eco.tcl eco_common.tcl endpoint_table.tcl chain_clock_balance.tcl \
+                   chain_eco_vt.tcl)
 CHAIN_VIEW_INPUTS = $(addprefix flow/scripts/,chain_abstract.tcl budget_model.py chain_clock_latency.tcl)
 
 $(eval $(call stamp,chain-front,$(CHAIN_FRONT_INPUTS)))
@@ -151,12 +152,16 @@ $(CHAIN_RESULTS)/5_route.odb: $(CHAIN_RESULTS)/5_1_grt.odb
 	$(CHAIN_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # The ECO reads parasitics that a session of its own extracted, and writes
-# the database that the flow's final step takes up.
+# the database that the flow's final step takes up. Threshold-voltage swaps
+# on the ECO's extraction then close what its reroute took back.
 CHAIN_SPEF = $(BUILD_DIR)/cpe_chain/objects/asap7/cpe_chain/base/5_route.spef
+CHAIN_ECO_SPEF = $(BUILD_DIR)/cpe_chain/objects/asap7/cpe_chain/base/6_1_fill.spef
 
 $(CHAIN_RESULTS)/6_1_fill.odb: $(CHAIN_RESULTS)/5_route.odb $(STAMPS)/chain-eco
 	ODB_FILE=$< SPEF_FILE=$(CHAIN_SPEF) $(CHAIN_BACKEND) run RUN_SCRIPT=$(CURDIR)/scripts/chain_extract.tcl RUN_LOG_NAME_STEM=5_4_extract
 	SPEF_FILE=$(CHAIN_SPEF) $(CHAIN_BACKEND) run RUN_SCRIPT=$(CURDIR)/scripts/chain_eco.tcl RUN_LOG_NAME_STEM=5_5_eco
+	ODB_FILE=$@ SPEF_FILE=$(CHAIN_ECO_SPEF) $(CHAIN_BACKEND) run RUN_SCRIPT=$(CURDIR)/scripts/chain_extract.tcl RUN_LOG_NAME_STEM=5_6_extract
+	SPEF_FILE=$(CHAIN_ECO_SPEF) $(CHAIN_BACKEND) run RUN_SCRIPT=$(CURDIR)/scripts/chain_eco_vt.tcl RUN_LOG_NAME_STEM=5_7_eco_vt
 
 $(CHAIN_RESULTS)/6_final.gds: $(CHAIN_RESULTS)/6_1_fill.odb
 	cp $(CHAIN_RESULTS)/6_1_fill.sdc $(CHAIN_RESULTS)/6_final.sdc

@@ -42,3 +42,11 @@ export CHAIN_ECO_RAM_PADS = 4
 # bench's workload.
 export PWR_NETS_VOLTAGES =
 export GND_NETS_VOLTAGES =
+
+# Threshold-voltage swaps after the ECO
+# Swaps on the worst setup path at SS while it reads under 3 ps on the ECO's
+# own extraction, which sign-off read to within 0.1 ps in clean_build_8. A
+# swap may not take hold at any corner below the lower of its value before
+# and 3 ps, half the ECO's hold margin.
+export CHAIN_VT_SETUP_GOAL = 3
+export CHAIN_VT_HOLD_FLOOR = 3
