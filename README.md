@@ -26,9 +26,9 @@ every project check, and failed every check on its broken input, with the
 same logs, verdicts and figures in both clones (record
 `runs/clean_build_7.rst`).
 
-**Release 1.1 is being laid out.** The head carries RTL that mends four
-cases which release 1.0 gets wrong, with a bench case for each (Verification,
-Late chains and copies across resets):
+**Release 1.1 is laid out and not yet signed off.** The head carries RTL
+that mends four cases which release 1.0 gets wrong, with a bench case for
+each (Verification, Late chains and copies across resets):
 
 - a chain whose symbol misses its release loses that symbol only, where it
   used to stay one symbol behind until disabled;
@@ -40,16 +40,26 @@ Late chains and copies across resets):
   lands in the `clk` domain.
 
 The rules are in the Interface (Late and stopped chains; Resets). The flow
-of release 1.1 is release 1.0's with two changes: the partition's ECO keeps
-hold margins of 6 ps, and 9 ps at RAM inputs, derived from the moves of
-release 1.0's ECO round (run partition_eco_margins_1), and the flow's own
-static drop analysis is left out (sign-off's is the drop figure). The top's
-flow reads the partition's views with a 30 ps hold margin, as in release
-1.0. The budget models that would hold the top to the partition budgets
-stay switched off (`TOP_PARTITION_MODEL`), because run budget_top_1 did not
-close on them. Run clean_build_8, a `make signoff` of commit f461431 from an
-empty build folder, is the release run; until its record is in
-`runs/`, release 1.1 is not signed off.
+of release 1.1 is release 1.0's with three changes: the partition's ECO
+keeps hold margins of 6 ps, and 9 ps at RAM inputs, derived from the moves
+of release 1.0's ECO round (run partition_eco_margins_1); it ends with
+threshold-voltage swaps on its own extraction (`chain_eco_vt.tcl`); and the
+flow's own static drop analysis is left out (sign-off's is the drop
+figure). The top's flow reads the partition's views with a 30 ps hold
+margin, as in release 1.0. The budget models that would hold the top to the
+partition budgets stay switched off (`TOP_PARTITION_MODEL`), because run
+budget_top_1 did not close on them.
+
+Run clean_build_8 is the release run: `make signoff` of commit f461431 in a
+fresh clone from an empty build folder, moved to commit d073346 (the
+partition's threshold-voltage step) and resumed in the same build folder
+(record `runs/clean_build_8.rst`). `cpe_chain` is signed off (`SIGNOFF PASS
+cpe_chain: 28 passed`, setup +1.9 ps at SS, hold +6.3 ps). `cpe_top` fails
+one check, slack: 9 of 7,325 endpoints miss setup at SS by up to 12.8 ps,
+in the spine's vectoring CORDIC (`u_vector`) and the phase window's panel
+sums, after the VT step closed what it could (from -23.8 ps). Every other
+check of the top that has run passed. Until the top passes, release 1.0
+stands.
 
 The targets of release 1.0:
 
@@ -76,7 +86,11 @@ run, are in `runs/` (`runs/earlier_figures.rst`, `runs/runs.csv`).
 
 ## Open
 
-- Release 1.1 is not signed off until run clean_build_8 ends (see Status).
+- Release 1.1's top misses setup at SS by 12.8 ps (clean_build_8, sign-off
+  slack: `u_vector` x[167] to y[161], 9 endpoints, -47.6 ps in all). Every
+  data cell on those paths is already SL, so the VT step cannot close them;
+  the next step is a setup round of the top's ECO with useful-skew pads at
+  the failing capture flops, then the VT step again.
 - `make rebudget` is a check of `make signoff` and fails on release 1.0's
   layouts, where eight partition-pin shares exceed their budgets
   (`tb/pending`). The frame proof (`make budget-readback`) has not passed.
@@ -102,7 +116,9 @@ run, are in `runs/` (`runs/earlier_figures.rst`, `runs/runs.csv`).
   cannot be told from an early start of the next symbol (Interface, Late and
   stopped chains).
 
-CI (`make ci`) passed in 857 s at the landing of commit d046b84.
+CI (`make ci`) passed in 857 s at the landing of commit d046b84. `.ci/run`
+with an empty HOME, in a fresh clone of commit d073346, passed with status 0
+in about 20 minutes.
 
 ## Tools
 
