@@ -54,7 +54,7 @@ cpe_chain                            release 1.0          release 1.1
 sign-off                             PASS, 28 checks      PASS, 28 checks
 setup, SS                            +8.2 ps              +1.9 ps
 hold, FF                             +9.2 ps              +6.3 ps
-hold buffers (tree, routing, ECO)    9,884                7,486 (7,338, 128, 20)
+hold buffers (tree, routing, ECO)    9,884 (7.04%)        7,486 (7,338, 128, 20), 5.48%
 cell area                            10,228.9 um2         9,960.2 um2
 power (TT, workload)                 56.73 mW             55.37 mW
 ===================================  ===================  =======================
@@ -104,6 +104,24 @@ the next step is a setup round of the top's ECO that puts useful-skew pads
 in front of the failing capture flops and reroutes only those clock nets,
 then the VT step again. It was not run in this session.
 
+The rest of the top's sign-off passed:
+
+.. code-block:: text
+
+   SIGNOFF FAIL cpe_top (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt, faults, record
+   figures: ... cell_area_um2=4794 power_mw=231.76 setup_slack_ns=-0.012831 hold_slack_ns=0.021306 ...
+
+===================================  ===================  =======================
+cpe_top                              release 1.0          release 1.1
+===================================  ===================  =======================
+sign-off                             PASS, 29 checks      FAIL (slack), 28 passed
+setup, SS                            +5.6 ps              -12.8 ps (9 endpoints)
+hold, FF                             +17.7 ps             +21.3 ps
+hold buffers (share of cell area)    8.41%                6,046 (9.19%)
+cell area                            4,785.2 um2          4,794.0 um2
+power (TT, workload)                 236.94 mW            231.76 mW
+===================================  ===================  =======================
+
 .. figure:: clean_build_8_cpe_top_worst_path.png
    :width: 50%
 
@@ -114,3 +132,32 @@ then the VT step again. It was not run in this session.
    :width: 50%
 
    cpe_top of clean_build_8, final layout (the flow's picture).
+
+Project checks
+--------------
+
+``make signoff`` went on to the project's checks with their broken inputs
+(``make -k -j3 checks checks-bad rebudget-bad``):
+
+================================  ======================================================================  ======
+check                             figure                                                                  result
+================================  ======================================================================  ======
+flat timing, func SS              setup -12.8 ps (``u_vector`` y[161]), hold +16.5 ps                      FAIL
+flat timing, func FF              setup +149.8 ps, hold +6.3 ps (``u_chain3/u_tags/ph_sin_q[11]``)         PASS
+flat timing, shift SS and FF      met                                                                     PASS
+flat clock at SS                  insertion 566.3 ps, skew 82.8 ps over 37,622 sinks                      PASS
+flat clock at FF                  insertion 343.7 ps, skew 51.8 ps                                        PASS
+hold buffers                      5.88% flat (partition 5.48%, top 9.19%)                                 PASS
+SLVT share                        19.02% flat (partition 18.76%, top 20.90%)                              PASS
+outline and channels              as release 1.0                                                          PASS
+shared drop                       within 3% on every rail (top 1.54%, partition 0.85%)                    PASS
+scan shift, four-state reset      partition 8 chains, 1,144 cycles; no unknown control output             PASS
+partition release test            ``make chain-release``                                                  PASS
+every check on its broken input   failed as it must                                                       PASS
+================================  ======================================================================  ======
+
+The hold-buffer share fell from 7.19% to 5.88% flat: the partition's ECO
+inserted 20 hold buffers with its 6 ps margin where release 1.0's inserted
+2,470 with 15 ps, and the top's first round 2,049 where release 1.0's
+inserted 4,614. The views with their read-back and ``make rebudget`` ran
+after these; their results are in the README's open items.

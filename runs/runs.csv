@@ -46,3 +46,4 @@ release_1_0_rebuild_top,2026-12-28,cpe_top,final (SIGNOFF PASS),5.6,0.0,17.7,0,0
 partition_eco_margins_1,2026-12-28,cpe_chain,final (SIGNOFF PASS),0.6,0.0,3.4,0,0,10058.1,74345,766be14
 budget_top_1,2026-12-28,cpe_top,final (not closed),-24.5,,-322.7,,,,,025d35d
 clean_build_8_chain,2026-12-29,cpe_chain,final (SIGNOFF PASS),1.9,0.0,6.3,0,0,9960.2,,d073346
+clean_build_8_top,2026-12-29,cpe_top,final (SIGNOFF FAIL: slack),-12.8,-47.6,21.3,0,0,4794.0,,d073346

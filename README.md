@@ -61,23 +61,24 @@ sums, after the VT step closed what it could (from -23.8 ps). Every other
 check of the top that has run passed. Until the top passes, release 1.0
 stands.
 
-The targets of release 1.0:
+The targets, for release 1.0 and for release 1.1's layout:
 
-| target (Specification) | limit | release 1.0 (run clean_build_7, commit d046b84) | result |
-|---|---|---|---|
-| setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty, both modes | 0 ps | partition +8.2 ps; top +5.6 ps (`u_vector` x[120] to x[99]); flat +5.3 ps (`rx2_data[17]` into `u_chain2`) | met |
-| hold at SS and FF, 10 ps uncertainty | 0 ps | partition +9.2 ps (FF); top +17.7 ps (FF); flat +9.2 ps (FF), +18.0 ps (SS) | met |
-| port budgets: ingress 650 ps, combined output 450 ps, weight load and readback 500 ps, AHB-Lite 800 ps | as given | timed by sign-off; port skew at the port registers: partition 13.3 ps, top 33.5 ps | met |
-| partition outline, M1 to M6 | aspect 1.2, 54% utilization | 148.4 x 178.2 um, aspect 1.2009, 56.30% (54 +/- 3) | met |
-| partition area (goal) | 28,900 um2 | 27,154 um2 | met |
-| top area (goal), routing to M7, M8 and M9 for power | 137,500 um2, channels 12 um | 129,865 um2, channels 9.976 um | met |
-| SLVT share | 25% of cells | 18.50% flat (partition 18.67%, top 17.13%) | met |
-| flat clock insertion, every flop and RAM clock pin | 600 ps | 570.7 ps SS, 353.3 ps FF | met |
-| flat clock skew | 100 ps | 76.8 ps SS, 56.4 ps FF | met |
-| hold buffers | 10% of cell area | 7.19% flat (partition 7.04%, top 8.41%) | met |
-| static drop, shared by both levels | 3% per rail (top 2%) | 2.34% worst, VDD at `u_chain1` (top 1.58%, partition 0.76%) | met |
-| sign-off: DRC, LVS, equivalence, crossings, electrical, power grid | `SIGNOFF PASS` | `SIGNOFF PASS` at both levels; DRC 0 in the 273 of the top's 1365 windows that sign-off draws | met |
-| scan shift through every chain, four-state reset run | pass | 8 chains of the partition and 9 of the top shift as stitched; no unknown control output after reset | met |
+| target (Specification) | limit | release 1.0 (run clean_build_7, commit d046b84) | release 1.1 (run clean_build_8, commit d073346) | result (1.1) |
+|---|---|---|---|---|
+| setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty, both modes | 0 ps | partition +8.2 ps; top +5.6 ps; flat +5.3 ps | partition +1.9 ps; top -12.8 ps (`u_vector` x[167] to y[161], 9 endpoints); flat -12.8 ps (the same path) | **missed** |
+| hold at SS and FF, 10 ps uncertainty | 0 ps | partition +9.2 ps (FF); top +17.7 ps (FF); flat +9.2 ps (FF), +18.0 ps (SS) | partition +6.3 ps (FF); top +21.3 ps (FF); flat +6.3 ps (FF), +16.5 ps (SS) | met |
+| port budgets: ingress 650 ps, combined output 450 ps, weight load and readback 500 ps, AHB-Lite 800 ps | as given | timed by sign-off; port skew 13.3 ps (partition), 33.5 ps (top) | timed by sign-off; port skew 14.7 ps (partition), 17.9 ps (top) | met |
+| partition outline, M1 to M6 | aspect 1.2, 54% utilization | 148.4 x 178.2 um, aspect 1.2009, 56.30% | the same outline | met |
+| partition area (goal) | 28,900 um2 | 27,154 um2 | 27,154 um2 | met |
+| top area (goal), routing to M7, M8 and M9 for power | 137,500 um2, channels 12 um | 129,865 um2, channels 9.976 um | 129,865 um2, channels 9.976 um | met |
+| SLVT share | 25% of cells | 18.50% flat (partition 18.67%, top 17.13%) | 19.02% flat (partition 18.76%, top 20.90%) | met |
+| flat clock insertion, every flop and RAM clock pin | 600 ps | 570.7 ps SS, 353.3 ps FF | 566.3 ps SS, 343.7 ps FF | met |
+| flat clock skew | 100 ps | 76.8 ps SS, 56.4 ps FF | 82.8 ps SS, 51.8 ps FF | met |
+| hold buffers | 10% of cell area | 7.19% flat (partition 7.04%, top 8.41%) | 5.88% flat (partition 5.48%, top 9.19%) | met |
+| static drop, shared by both levels | 3% per rail (top 2%) | 2.34% worst (top 1.58%, partition 0.76%) | within 3% on every rail (top 1.54%, partition 0.85%) | met |
+| power, TT, the bench's workload | none | partition 56.73 mW, top 236.94 mW | partition 55.37 mW, top 231.76 mW | |
+| sign-off: DRC, LVS, equivalence, crossings, electrical, power grid | `SIGNOFF PASS` | `SIGNOFF PASS` at both levels | `cpe_chain` PASS (28 checks); `cpe_top` FAIL on slack alone (28 passed) | **missed** |
+| scan shift through every chain, four-state reset run | pass | 8 chains of the partition and 9 of the top shift as stitched; no unknown control output after reset | partition's 8 chains shift as stitched; no unknown control output after reset | met |
 
 Figures that rest on the RAMs' typical-only Liberty (paths at a RAM, RAM
 clock pins and the skew they set, the RAMs' power) are estimates, and the
