@@ -220,20 +220,27 @@ if {$::env(VT_PHASE) eq "choose"} {
   top_vt_timing
   top_vt_slack "with the chosen swaps"
 
-  # Launching flops and useful-skew pads
+  # Flops and clock cells at both ends of the worst path
   # The choosing session's figures are not those of the database: in
   # clean_build_5 it read +7.3 ps where sign-off read -2.8 ps on
   # u_vector x[119] -> x[99], none of whose cells it had swapped. This
   # session times the swaps without the resizer. A path still under
   # vt_goal ps may have no data cell left to swap (every cell of that path
-  # was SL), so its launching flop may take SL, the pads in front of its
-  # launching flop's leaf buffer SL (the flop clocked earlier), and those
-  # in front of its capturing flop's leaf buffer R (clocked later). Each
-  # swap is timed on the extraction and kept only if it raises the setup
-  # WNS at SS and leaves the hold WNS at every corner at vt_hold_floor ps
-  # or where it was.
+  # was SL). Its ends then take, in this order: the clock cells in front of
+  # the capturing flop R, so that it is clocked later (its pads, its
+  # useful-skew pads from the ECO rounds, then its leaf buffer); the
+  # launching flop SL; the clock cells in front of the launching flop SL,
+  # so that it is clocked earlier; and the capturing flop SL, for its
+  # shorter setup time. In clean_build_8 the pads alone ran out at
+  # -12.8 ps: the ECO rounds' useful-skew pads (top_skew_clock_pad_) and
+  # the leaf buffers were not candidates. A leaf buffer clocks its whole
+  # cluster, so every path of those flops is timed with it. Each swap is
+  # timed on the extraction and kept only if it raises the setup WNS at SS
+  # and leaves the hold WNS at every corner at vt_hold_floor ps or where it
+  # was. The floor stands above the 14 ps by which the views' hold across
+  # the boundary read optimistic (the ECO's TOP_ECO_HOLD_MARGIN, eco.mk).
   set vt_goal 3
-  set vt_hold_floor 10
+  set vt_hold_floor 15
   # Setup is judged on the paths that start at a register or at a data
   # input. The flow's SDC leaves scan_en free under a 2 ns bound, which
   # sign-off's modes hold constant, and its path reads -41.8 ps here.
@@ -278,9 +285,12 @@ if {$::env(VT_PHASE) eq "choose"} {
     }
     return $master
   }
-  # Pads that feed only the leaf buffer of a flop, nearest first
-  proc top_vt_leaf_pads {flop} {
-    set pads {}
+  # Clock cells that time a flop alone or with its leaf cluster, nearest
+  # first: the pads in front of it (top_clock_pad_ from the tree's balance,
+  # top_skew_clock_pad_ from the ECO rounds), its leaf buffer and the pads
+  # in front of that.
+  proc top_vt_clock_cells {flop} {
+    set cells {}
     set iterm [$flop findITerm CLK]
     while {1} {
       set driver ""
@@ -293,14 +303,13 @@ if {$::env(VT_PHASE) eq "choose"} {
         break
       }
       set name [$driver getName]
-      if {[string match top_clock_pad_* $name]} {
-        lappend pads $driver
-      } elseif {![string match clkbuf_leaf_* $name]} {
+      if {![string match top_*clock_pad_* $name] && ![string match clkbuf_leaf_* $name]} {
         break
       }
+      lappend cells $driver
       set iterm [$driver findITerm A]
     }
-    return $pads
+    return $cells
   }
   set kept 0
   set tried {}
@@ -310,16 +319,25 @@ if {$::env(VT_PHASE) eq "choose"} {
   while {$setup < $vt_goal} {
     lassign [top_vt_worst_path] slack start end
     set candidates {}
+    set launch ""
+    set capture ""
     if {$start ne "NULL" && [string match {*DF*} [[[$start getInst] getMaster] getName]]} {
-      lappend candidates [list [$start getInst] SL]
-      foreach pad [top_vt_leaf_pads [$start getInst]] {
-        lappend candidates [list $pad SL]
-      }
+      set launch [$start getInst]
     }
     if {$end ne "NULL" && [string match {*DF*} [[[$end getInst] getMaster] getName]]} {
-      foreach pad [top_vt_leaf_pads [$end getInst]] {
-        lappend candidates [list $pad R]
+      set capture [$end getInst]
+      foreach cell [top_vt_clock_cells $capture] {
+        lappend candidates [list $cell R]
       }
+    }
+    if {$launch ne ""} {
+      lappend candidates [list $launch SL]
+      foreach cell [top_vt_clock_cells $launch] {
+        lappend candidates [list $cell SL]
+      }
+    }
+    if {$capture ne ""} {
+      lappend candidates [list $capture SL]
     }
     set improved 0
     foreach candidate $candidates {
@@ -352,7 +370,7 @@ if {$::env(VT_PHASE) eq "choose"} {
       break
     }
   }
-  puts [format "top_eco_vt: %d launching flops and pads swapped, setup WNS %.1f ps at SS from registers and data inputs" $kept $setup]
+  puts [format "top_eco_vt: %d flops and clock cells swapped, setup WNS %.1f ps at SS from registers and data inputs" $kept $setup]
   top_vt_slack "as written"
   puts "top_eco_vt: [top_vt_write_swaps $::env(VT_TRIMMED) $masters] swaps written to $::env(VT_TRIMMED)"
 } elseif {$::env(VT_PHASE) eq "apply"} {
