@@ -44,6 +44,12 @@ TOP_CLOCK_INPUTS = flow/cpe_top/backend.mk constraints/cpe_top.sdc constraints/c
 TOP_ECO_INPUTS = flow/cpe_top/eco.mk $(addprefix flow/scripts/,top_extract.tcl top_eco.tcl eco_common.tcl endpoint_table.tcl top_clock_report.tcl top_clock_pads.tcl)
 TOP_VT_INPUTS = $(addprefix flow/scripts/,top_extract.tcl top_eco_vt.tcl)
 TOP_SKEW_INPUTS = $(addprefix flow/scripts/,top_extract.tcl top_eco_skew.tcl eco_common.tcl top_clock_report.tcl top_clock_pads.tcl top_eco_vt.tcl)
+# The budget step reads the partition budgets and the partition's internal
+# clock latency, written with its views
+include $(CURDIR)/cpe_top/budget.mk
+TOP_BUDGET_LATENCY = $(BUILD_DIR)/cpe_chain/abstract/cpe_chain_latency.tsv
+TOP_BUDGET_INPUTS = flow/cpe_top/budget.mk constraints/cpe_chain.sdc $(patsubst $(PROJECT_DIR)/%,%,$(wildcard $(TOP_BUDGET_LATENCY))) \
+                    $(addprefix flow/scripts/,top_extract.tcl top_eco_budget.tcl top_budget_shares.tcl top_budget_report.tcl eco_common.tcl top_eco_vt.tcl)
 
 $(eval $(call stamp,top-front,$(TOP_FRONT_INPUTS)))
 $(eval $(call stamp,top-floorplan,$(TOP_FLOORPLAN_INPUTS)))
@@ -52,6 +58,7 @@ $(eval $(call stamp,top-clock,$(TOP_CLOCK_INPUTS)))
 $(eval $(call stamp,top-eco,$(TOP_ECO_INPUTS)))
 $(eval $(call stamp,top-vt,$(TOP_VT_INPUTS)))
 $(eval $(call stamp,top-skew,$(TOP_SKEW_INPUTS)))
+$(eval $(call stamp,top-budget,$(TOP_BUDGET_INPUTS)))
 $(eval $(call stamp,top-partition-gds,build/cpe_chain/results/asap7/cpe_chain/base/6_final.gds))
 
 # Front end
@@ -101,6 +108,7 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 # twice, the second round on the first one's database.
 TOP_OBJECTS = $(BUILD_DIR)/cpe_top/objects/asap7/cpe_top/base
 TOP_SPEF = $(TOP_OBJECTS)/5_route.spef
+TOP_REPORTS = $(BUILD_DIR)/cpe_top/reports/asap7/cpe_top/base
 
 $(TOP_RESULTS)/5_7_eco.odb: $(TOP_RESULTS)/5_route.odb $(STAMPS)/top-eco
 	ODB_FILE=$< SPEF_FILE=$(TOP_SPEF) $(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/scripts/top_extract.tcl RUN_LOG_NAME_STEM=5_4_extract
@@ -127,9 +135,8 @@ $(TOP_RESULTS)/5_9_vt.odb: $(TOP_RESULTS)/5_7_eco.odb $(STAMPS)/top-vt
 # The skew step puts a pad in front of each spine flop still short of
 # setup that can take one, routes those clock nets alone, extracts, and
 # trims again with the VT step's trim on its own extraction (no swaps
-# chosen with the resizer: an empty list), into the database that the
-# flow's final step takes up.
-$(TOP_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/5_9_vt.odb $(STAMPS)/top-skew
+# chosen with the resizer: an empty list).
+$(TOP_RESULTS)/5_12_skew_vt.odb: $(TOP_RESULTS)/5_9_vt.odb $(STAMPS)/top-skew
 	ECO_INPUT=$< ECO_OUTPUT=$(TOP_RESULTS)/5_10_skew.odb SPEF_FILE=$(TOP_OBJECTS)/5_7_eco.spef \
 	  $(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/scripts/top_eco_skew.tcl RUN_LOG_NAME_STEM=5_10_skew
 	ODB_FILE=$(TOP_RESULTS)/5_10_skew.odb SPEF_FILE=$(TOP_OBJECTS)/5_10_skew.spef \
@@ -139,7 +146,27 @@ $(TOP_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/5_9_vt.odb $(STAMPS)/top-skew
 	  SPEF_FILE=$(TOP_OBJECTS)/5_10_skew.spef $(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/scripts/top_eco_vt.tcl RUN_LOG_NAME_STEM=5_12_eco_vt_trim
 	VT_PHASE=apply VT_INPUT=$(TOP_RESULTS)/5_10_skew.odb VT_SWAPS=$(TOP_RESULTS)/5_12_vt_trimmed.tsv VT_OUTPUT=$@ \
 	  $(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/scripts/top_eco_vt.tcl RUN_LOG_NAME_STEM=5_12_eco_vt_apply
-	cp $(TOP_RESULTS)/5_10_skew.sdc $(TOP_RESULTS)/6_1_fill.sdc
+	cp $(TOP_RESULTS)/5_10_skew.sdc $(TOP_RESULTS)/5_12_skew_vt.sdc
+
+# The budget step brings the partition pins' outside shares under the
+# partition budgets (top_eco_budget.tcl), routes the changed nets alone,
+# extracts, trims again as above, and reads the shares on the trimmed
+# database (top_budget_report.tcl), into the database that the flow's
+# final step takes up.
+TOP_BUDGET_ENV = BUDGET_SDC=$(PROJECT_DIR)/constraints/cpe_chain.sdc PARTITION_LATENCY_TABLE=$(TOP_BUDGET_LATENCY)
+$(TOP_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/5_12_skew_vt.odb $(STAMPS)/top-budget
+	$(TOP_BUDGET_ENV) ECO_INPUT=$< ECO_OUTPUT=$(TOP_RESULTS)/5_14_budget.odb SPEF_FILE=$(TOP_OBJECTS)/5_10_skew.spef \
+	  $(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/scripts/top_eco_budget.tcl RUN_LOG_NAME_STEM=5_14_budget
+	ODB_FILE=$(TOP_RESULTS)/5_14_budget.odb SPEF_FILE=$(TOP_OBJECTS)/5_14_budget.spef \
+	  $(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/scripts/top_extract.tcl RUN_LOG_NAME_STEM=5_15_extract
+	: > $(TOP_RESULTS)/5_16_vt_none.tsv
+	VT_PHASE=trim VT_INPUT=$(TOP_RESULTS)/5_14_budget.odb VT_SWAPS=$(TOP_RESULTS)/5_16_vt_none.tsv VT_TRIMMED=$(TOP_RESULTS)/5_16_vt_trimmed.tsv \
+	  SPEF_FILE=$(TOP_OBJECTS)/5_14_budget.spef $(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/scripts/top_eco_vt.tcl RUN_LOG_NAME_STEM=5_16_eco_vt_trim
+	VT_PHASE=apply VT_INPUT=$(TOP_RESULTS)/5_14_budget.odb VT_SWAPS=$(TOP_RESULTS)/5_16_vt_trimmed.tsv VT_OUTPUT=$@ \
+	  $(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/scripts/top_eco_vt.tcl RUN_LOG_NAME_STEM=5_16_eco_vt_apply
+	$(TOP_BUDGET_ENV) ODB_FILE=$@ SPEF_FILE=$(TOP_OBJECTS)/5_14_budget.spef BUDGET_TABLE=$(TOP_REPORTS)/5_17_budget_shares.tsv \
+	  $(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/scripts/top_budget_report.tcl RUN_LOG_NAME_STEM=5_17_budget_report
+	cp $(TOP_RESULTS)/5_14_budget.sdc $(TOP_RESULTS)/6_1_fill.sdc
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_1_fill.odb
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_final.sdc
