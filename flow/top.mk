@@ -132,6 +132,19 @@ $(TOP_RESULTS)/5_9_vt.odb: $(TOP_RESULTS)/5_7_eco.odb $(STAMPS)/top-vt
 	VT_PHASE=apply VT_INPUT=$< VT_SWAPS=$(TOP_RESULTS)/5_9_vt_trimmed.tsv VT_OUTPUT=$@ \
 	  $(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/scripts/top_eco_vt.tcl RUN_LOG_NAME_STEM=5_9_eco_vt_apply
 
+# A rerouted step's database $(1) extracted (log $(2)_extract) and trimmed
+# with the VT step's trim on that extraction, with no swaps chosen by the
+# resizer (an empty list), into the rule's target (logs $(3)_eco_vt_*)
+define top_extract_and_trim
+ODB_FILE=$(TOP_RESULTS)/$(1).odb SPEF_FILE=$(TOP_OBJECTS)/$(1).spef \
+	  $(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/scripts/top_extract.tcl RUN_LOG_NAME_STEM=$(2)_extract
+	: > $(TOP_RESULTS)/$(3)_vt_none.tsv
+	VT_PHASE=trim VT_INPUT=$(TOP_RESULTS)/$(1).odb VT_SWAPS=$(TOP_RESULTS)/$(3)_vt_none.tsv VT_TRIMMED=$(TOP_RESULTS)/$(3)_vt_trimmed.tsv \
+	  SPEF_FILE=$(TOP_OBJECTS)/$(1).spef $(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/scripts/top_eco_vt.tcl RUN_LOG_NAME_STEM=$(3)_eco_vt_trim
+	VT_PHASE=apply VT_INPUT=$(TOP_RESULTS)/$(1).odb VT_SWAPS=$(TOP_RESULTS)/$(3)_vt_trimmed.tsv VT_OUTPUT=$@ \
+	  $(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/scripts/top_eco_vt.tcl RUN_LOG_NAME_STEM=$(3)_eco_vt_apply
+endef
+
 # The skew step puts a pad in front of each spine flop still short of
 # setup that can take one, routes those clock nets alone, extracts, and
 # trims again with the VT step's trim on its own extraction (no swaps
@@ -139,13 +152,7 @@ $(TOP_RESULTS)/5_9_vt.odb: $(TOP_RESULTS)/5_7_eco.odb $(STAMPS)/top-vt
 $(TOP_RESULTS)/5_12_skew_vt.odb: $(TOP_RESULTS)/5_9_vt.odb $(STAMPS)/top-skew
 	ECO_INPUT=$< ECO_OUTPUT=$(TOP_RESULTS)/5_10_skew.odb SPEF_FILE=$(TOP_OBJECTS)/5_7_eco.spef \
 	  $(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/scripts/top_eco_skew.tcl RUN_LOG_NAME_STEM=5_10_skew
-	ODB_FILE=$(TOP_RESULTS)/5_10_skew.odb SPEF_FILE=$(TOP_OBJECTS)/5_10_skew.spef \
-	  $(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/scripts/top_extract.tcl RUN_LOG_NAME_STEM=5_11_extract
-	: > $(TOP_RESULTS)/5_12_vt_none.tsv
-	VT_PHASE=trim VT_INPUT=$(TOP_RESULTS)/5_10_skew.odb VT_SWAPS=$(TOP_RESULTS)/5_12_vt_none.tsv VT_TRIMMED=$(TOP_RESULTS)/5_12_vt_trimmed.tsv \
-	  SPEF_FILE=$(TOP_OBJECTS)/5_10_skew.spef $(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/scripts/top_eco_vt.tcl RUN_LOG_NAME_STEM=5_12_eco_vt_trim
-	VT_PHASE=apply VT_INPUT=$(TOP_RESULTS)/5_10_skew.odb VT_SWAPS=$(TOP_RESULTS)/5_12_vt_trimmed.tsv VT_OUTPUT=$@ \
-	  $(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/scripts/top_eco_vt.tcl RUN_LOG_NAME_STEM=5_12_eco_vt_apply
+	$(call top_extract_and_trim,5_10_skew,5_11,5_12)
 	cp $(TOP_RESULTS)/5_10_skew.sdc $(TOP_RESULTS)/5_12_skew_vt.sdc
 
 # The budget step brings the partition pins' outside shares under the
@@ -157,13 +164,7 @@ TOP_BUDGET_ENV = BUDGET_SDC=$(PROJECT_DIR)/constraints/cpe_chain.sdc PARTITION_L
 $(TOP_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/5_12_skew_vt.odb $(STAMPS)/top-budget
 	$(TOP_BUDGET_ENV) ECO_INPUT=$< ECO_OUTPUT=$(TOP_RESULTS)/5_14_budget.odb SPEF_FILE=$(TOP_OBJECTS)/5_10_skew.spef \
 	  $(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/scripts/top_eco_budget.tcl RUN_LOG_NAME_STEM=5_14_budget
-	ODB_FILE=$(TOP_RESULTS)/5_14_budget.odb SPEF_FILE=$(TOP_OBJECTS)/5_14_budget.spef \
-	  $(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/scripts/top_extract.tcl RUN_LOG_NAME_STEM=5_15_extract
-	: > $(TOP_RESULTS)/5_16_vt_none.tsv
-	VT_PHASE=trim VT_INPUT=$(TOP_RESULTS)/5_14_budget.odb VT_SWAPS=$(TOP_RESULTS)/5_16_vt_none.tsv VT_TRIMMED=$(TOP_RESULTS)/5_16_vt_trimmed.tsv \
-	  SPEF_FILE=$(TOP_OBJECTS)/5_14_budget.spef $(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/scripts/top_eco_vt.tcl RUN_LOG_NAME_STEM=5_16_eco_vt_trim
-	VT_PHASE=apply VT_INPUT=$(TOP_RESULTS)/5_14_budget.odb VT_SWAPS=$(TOP_RESULTS)/5_16_vt_trimmed.tsv VT_OUTPUT=$@ \
-	  $(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/scripts/top_eco_vt.tcl RUN_LOG_NAME_STEM=5_16_eco_vt_apply
+	$(call top_extract_and_trim,5_14_budget,5_15,5_16)
 	$(TOP_BUDGET_ENV) ODB_FILE=$@ SPEF_FILE=$(TOP_OBJECTS)/5_14_budget.spef BUDGET_TABLE=$(TOP_REPORTS)/5_17_budget_shares.tsv \
 	  $(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/scripts/top_budget_report.tcl RUN_LOG_NAME_STEM=5_17_budget_report
 	cp $(TOP_RESULTS)/5_14_budget.sdc $(TOP_RESULTS)/6_1_fill.sdc
