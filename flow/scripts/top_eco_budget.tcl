@@ -60,23 +60,46 @@ if {[budget_summary $shares before $eco_tag $margin_max $margin_min] == 0} {
 set extra_nets {}
 
 # Inputs over their maximum: a path delay bound on the pin, set so that the
-# pin's setup slack equals the share's distance from its target
-set bounded 0
+# pin's setup slack equals the share's distance from its target. Every
+# bound is first set to a probe value and the slacks read at once, since
+# each new bound times the design again (40 bounds one at a time took over
+# an hour).
+set bounds {}
 foreach share $shares {
   lassign $share pin group direction max min
-  lassign [dict get $budget_table $direction,$group] - - bmax bmin
+  lassign [dict get $::budget_table $direction,$group] - - bmax bmin
   if {$direction ne "input" || $group in $left || $max eq "" || $max <= $bmax - $margin_max} {
     continue
   }
-  set probe 10000
-  set_max_delay $probe -to $pin
-  set slack [get_property $pin slack_max]
-  set_max_delay [expr {$probe - $slack + ($bmax - $margin_max - $max)}] -to $pin
-  puts [format "%s: %s %.1f ps over its target, bound to setup slack %.1f ps" $eco_tag [get_full_name $pin] \
-    [expr {$max - ($bmax - $margin_max)}] [get_property $pin slack_max]]
-  incr bounded
+  lappend bounds [list $pin [expr {$bmax - $margin_max - $max}]]
 }
+set probe 10000
+foreach bound $bounds {
+  set_max_delay $probe -to [lindex $bound 0]
+}
+set values {}
+foreach bound $bounds {
+  lassign $bound pin distance
+  lappend values [expr {$probe - [get_property $pin slack_max] + $distance}]
+}
+foreach bound $bounds value $values {
+  set_max_delay $value -to [lindex $bound 0]
+}
+foreach bound $bounds {
+  lassign $bound pin distance
+  puts [format "%s: %s %.1f ps over its target, bound to setup slack %.1f ps" $eco_tag [get_full_name $pin] \
+    [expr {-$distance}] [get_property $pin slack_max]]
+}
+set bounded [llength $bounds]
 if {$bounded} {
+  # The resizer estimates the nets that it changes from placement: from
+  # the guides that the earlier steps' incremental routing left, it could
+  # not build the tree of a cfg_ net (RSZ-0074). Every other net keeps
+  # its extracted parasitics.
+  estimate_parasitics -placement
+  foreach corner [sta::scenes] {
+    read_spef -corner $corner $::env(SPEF_FILE)
+  }
   eco_slack "with the input bounds"
   repair_timing -setup -setup_margin 0 -verbose
   eco_slack "after setup repair"
