@@ -156,14 +156,18 @@ $(TOP_RESULTS)/5_12_skew_vt.odb: $(TOP_RESULTS)/5_9_vt.odb $(STAMPS)/top-skew
 	cp $(TOP_RESULTS)/5_10_skew.sdc $(TOP_RESULTS)/5_12_skew_vt.sdc
 
 # The budget step brings the partition pins' outside shares under the
-# partition budgets (top_eco_budget.tcl), routes the changed nets alone,
+# partition budgets (top_eco_budget.tcl: an edit session, then one that
+# routes the changed nets alone),
 # extracts, trims again as above, and reads the shares on the trimmed
 # database (top_budget_report.tcl), into the database that the flow's
 # final step takes up.
 TOP_BUDGET_ENV = BUDGET_SDC=$(PROJECT_DIR)/constraints/cpe_chain.sdc PARTITION_LATENCY_TABLE=$(TOP_BUDGET_LATENCY)
 $(TOP_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/5_12_skew_vt.odb $(STAMPS)/top-budget
-	$(TOP_BUDGET_ENV) ECO_INPUT=$< ECO_OUTPUT=$(TOP_RESULTS)/5_14_budget.odb SPEF_FILE=$(TOP_OBJECTS)/5_10_skew.spef \
-	  $(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/scripts/top_eco_budget.tcl RUN_LOG_NAME_STEM=5_14_budget
+	$(TOP_BUDGET_ENV) BUDGET_PHASE=edit ECO_INPUT=$< ECO_OUTPUT=$(TOP_RESULTS)/5_13_budget_edit.odb SPEF_FILE=$(TOP_OBJECTS)/5_10_skew.spef \
+	  BUDGET_NETS=$(TOP_RESULTS)/5_13_budget_nets.txt $(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/scripts/top_eco_budget.tcl RUN_LOG_NAME_STEM=5_13_budget_edit
+	$(TOP_BUDGET_ENV) BUDGET_PHASE=route ECO_INPUT=$(TOP_RESULTS)/5_13_budget_edit.odb ECO_OUTPUT=$(TOP_RESULTS)/5_14_budget.odb \
+	  SPEF_FILE=$(TOP_OBJECTS)/5_10_skew.spef BUDGET_NETS=$(TOP_RESULTS)/5_13_budget_nets.txt \
+	  $(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/scripts/top_eco_budget.tcl RUN_LOG_NAME_STEM=5_14_budget_route
 	$(call top_extract_and_trim,5_14_budget,5_15,5_16)
 	$(TOP_BUDGET_ENV) ODB_FILE=$@ SPEF_FILE=$(TOP_OBJECTS)/5_14_budget.spef BUDGET_TABLE=$(TOP_REPORTS)/5_17_budget_shares.tsv \
 	  $(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/scripts/top_budget_report.tcl RUN_LOG_NAME_STEM=5_17_budget_report

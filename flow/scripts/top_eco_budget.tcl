@@ -30,14 +30,73 @@
 #   - a pin under its minimum gets a delay buffer in front of its loads
 #     (an output) or of the pin (an input), where its maximum leaves room.
 # Groups in TOP_BUDGET_LEFT are read but not changed (see budget.mk).
-# Then only the changed nets are routed again, as in the skew step. The
-# shares before and after (the latter on the router's estimate for the
-# changed nets) go to REPORTS_DIR.
+# Then only the changed nets are routed again, as in the skew step.
+#
+# The step runs in two sessions (BUDGET_PHASE). With incremental routing
+# open, the resizer builds a net's tree from the guides, and from the
+# guides that the earlier steps' incremental routing left it could not
+# build a cfg_ net's (RSZ-0074, twice). So:
+#   edit   reads ECO_INPUT without opening incremental routing, makes the
+#          changes above on placement estimates for the changed nets,
+#          legalizes, takes the changed nets' wires out, writes their names
+#          to BUDGET_NETS and the database to ECO_OUTPUT, and the shares
+#          before and after to REPORTS_DIR;
+#   route  reads that database, opens incremental routing, marks each
+#          listed net changed (one pin off and on again), routes them
+#          globally and in detail, checks that each has wires, and writes
+#          ECO_OUTPUT with fill.
 
 set eco_tag top_eco_budget
 set eco_input $::env(ECO_INPUT)
 set eco_sdc $::env(TOP_SDC_FILE)
+set phase $::env(BUDGET_PHASE)
+if {$phase ni {edit route}} {
+  error "$eco_tag: BUDGET_PHASE is edit or route, not $phase"
+}
+
+if {$phase eq "route"} {
+  source $::env(FLOW_SCRIPTS)/eco_common.tcl
+  set stream [open $::env(BUDGET_NETS)]
+  set names [split [string trim [read $stream]] \n]
+  close $stream
+  set block [ord::get_db_block]
+  set nets {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "$eco_tag: no net $name"
+    }
+    # One pin off and on again, so that incremental routing takes the net
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm eq ""} {
+      error "$eco_tag: net $name has no pin"
+    }
+    $iterm disconnect
+    $iterm connect $net
+    lappend nets $net
+  }
+  eco_destroy_wires $nets
+  puts "$eco_tag: [llength $nets] nets to route again, every other net keeps its wires"
+  global_route -end_incremental -allow_congestion
+  detailed_route -output_drc $::env(REPORTS_DIR)/[file rootname [file tail $::env(ECO_OUTPUT)]]_drc.rpt -droute_end_iter 64 -verbose 1
+  foreach net $nets {
+    if {[$net getWire] eq "NULL"} {
+      error "$eco_tag: [$net getName] has no wires after routing"
+    }
+  }
+  eco_write $::env(ECO_OUTPUT)
+  return
+}
+
+# The edit session: the shared ECO set-up without its opening of
+# incremental routing
+rename global_route top_budget_global_route
+proc global_route {args} {
+  puts "top_eco_budget: global_route $args left out in the edit session"
+}
 source $::env(FLOW_SCRIPTS)/eco_common.tcl
+rename global_route ""
+rename top_budget_global_route global_route
 source $::env(FLOW_SCRIPTS)/top_budget_shares.tcl
 
 set ::budget_table [budget_table $::env(BUDGET_SDC)]
@@ -262,23 +321,21 @@ puts "$eco_tag: $bounded inputs bounded, $removed hold buffers out, $delayed del
 
 eco_legalize
 
-# Routing of the changed nets alone
+# The changed nets for the route session
 set nets {}
 foreach net [concat [eco_nets_of [eco_changed_insts]] $extra_nets] {
   dict set nets $net 1
 }
 set nets [dict keys $nets]
 eco_destroy_wires $nets
-puts "$eco_tag: [llength [eco_changed_insts]] cells new or changed, [llength $nets] nets to route again, every other net keeps its wires"
-global_route -end_incremental -allow_congestion
-eco_slack "after global routing"
-set shares [budget_shares $partitions]
-budget_write $shares $::env(REPORTS_DIR)/${stem}_global_route.tsv
-budget_summary $shares "after global routing" $eco_tag $margin_max $margin_min
-detailed_route -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -droute_end_iter 64 -verbose 1
+set stream [open $::env(BUDGET_NETS) w]
 foreach net $nets {
-  if {[$net getWire] eq "NULL"} {
-    error "$eco_tag: [$net getName] has no wires after routing"
-  }
+  puts $stream [$net getName]
 }
-eco_write $::env(ECO_OUTPUT)
+close $stream
+puts "$eco_tag: [llength [eco_changed_insts]] cells new or changed, [llength $nets] nets listed in $::env(BUDGET_NETS)"
+eco_slack "after the edits, on placement estimates for the changed nets"
+set shares [budget_shares $partitions]
+budget_write $shares $::env(REPORTS_DIR)/${stem}_edited.tsv
+budget_summary $shares "after the edits" $eco_tag $margin_max $margin_min
+write_db $::env(ECO_OUTPUT)
