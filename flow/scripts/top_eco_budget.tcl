@@ -88,13 +88,19 @@ if {$phase eq "route"} {
   return
 }
 
-# The edit session: the shared ECO set-up without its opening of
-# incremental routing
+# The edit session: the shared ECO set-up without its routing set-up. With
+# only the opening of incremental routing left out, the router's database
+# callbacks still stood and crashed on the resizer's first swap (signal 11
+# in grt::GlobalRouter::addDirtyNet), so the routing layer set-up is left
+# out as well.
 rename global_route top_budget_global_route
 proc global_route {args} {
   puts "top_eco_budget: global_route $args left out in the edit session"
 }
+set fastroute $::env(FASTROUTE_TCL)
+set ::env(FASTROUTE_TCL) /dev/null
 source $::env(FLOW_SCRIPTS)/eco_common.tcl
+set ::env(FASTROUTE_TCL) $fastroute
 rename global_route ""
 rename top_budget_global_route global_route
 source $::env(FLOW_SCRIPTS)/top_budget_shares.tcl
