@@ -12,12 +12,14 @@
 #   make -C flow top-stage-report STAGE=cts   timing, clock and hold-buffer figures
 #                                  of build/cpe_top/STAGE.odb (cts, global_routed, routed, final)
 #   make -C flow top-bumps         the bump array as sign-off's supply sources
+#   make -C flow top-budget-report the partition pins' outside shares on the final
+#                                  top, read through the views, beside the budgets
 #
 # The back-end stages run the flow's own steps from the placed database, on
 # eight threads, the count at which their results were recorded.
 
 .PHONY: top-synth top-floorplan top-gp top-place top-report top-check
-.PHONY: top-cts top-grt top-route top-eco top-final top-abstract top-stage-report top-bumps
+.PHONY: top-cts top-grt top-route top-eco top-final top-abstract top-stage-report top-bumps top-budget-report
 
 TOP_CORES = 8
 TOP_BACKEND = $(TOP) NUM_CORES=$(TOP_CORES)
@@ -44,12 +46,6 @@ TOP_CLOCK_INPUTS = flow/cpe_top/backend.mk constraints/cpe_top.sdc constraints/c
 TOP_ECO_INPUTS = flow/cpe_top/eco.mk $(addprefix flow/scripts/,top_extract.tcl top_eco.tcl eco_common.tcl endpoint_table.tcl top_clock_report.tcl top_clock_pads.tcl)
 TOP_VT_INPUTS = $(addprefix flow/scripts/,top_extract.tcl top_eco_vt.tcl)
 TOP_SKEW_INPUTS = $(addprefix flow/scripts/,top_extract.tcl top_eco_skew.tcl eco_common.tcl top_clock_report.tcl top_clock_pads.tcl top_eco_vt.tcl)
-# The budget step reads the partition budgets and the partition's internal
-# clock latency, written with its views
-include $(CURDIR)/cpe_top/budget.mk
-TOP_BUDGET_LATENCY = $(BUILD_DIR)/cpe_chain/abstract/cpe_chain_latency.tsv
-TOP_BUDGET_INPUTS = flow/cpe_top/budget.mk constraints/cpe_chain.sdc $(patsubst $(PROJECT_DIR)/%,%,$(wildcard $(TOP_BUDGET_LATENCY))) \
-                    $(addprefix flow/scripts/,top_extract.tcl top_eco_budget.tcl top_budget_shares.tcl top_budget_report.tcl eco_common.tcl top_eco_vt.tcl)
 
 $(eval $(call stamp,top-front,$(TOP_FRONT_INPUTS)))
 $(eval $(call stamp,top-floorplan,$(TOP_FLOORPLAN_INPUTS)))
@@ -58,7 +54,6 @@ $(eval $(call stamp,top-clock,$(TOP_CLOCK_INPUTS)))
 $(eval $(call stamp,top-eco,$(TOP_ECO_INPUTS)))
 $(eval $(call stamp,top-vt,$(TOP_VT_INPUTS)))
 $(eval $(call stamp,top-skew,$(TOP_SKEW_INPUTS)))
-$(eval $(call stamp,top-budget,$(TOP_BUDGET_INPUTS)))
 $(eval $(call stamp,top-partition-gds,build/cpe_chain/results/asap7/cpe_chain/base/6_final.gds))
 
 # Front end
@@ -108,7 +103,6 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 # twice, the second round on the first one's database.
 TOP_OBJECTS = $(BUILD_DIR)/cpe_top/objects/asap7/cpe_top/base
 TOP_SPEF = $(TOP_OBJECTS)/5_route.spef
-TOP_REPORTS = $(BUILD_DIR)/cpe_top/reports/asap7/cpe_top/base
 
 $(TOP_RESULTS)/5_7_eco.odb: $(TOP_RESULTS)/5_route.odb $(STAMPS)/top-eco
 	ODB_FILE=$< SPEF_FILE=$(TOP_SPEF) $(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/scripts/top_extract.tcl RUN_LOG_NAME_STEM=5_4_extract
@@ -132,46 +126,22 @@ $(TOP_RESULTS)/5_9_vt.odb: $(TOP_RESULTS)/5_7_eco.odb $(STAMPS)/top-vt
 	VT_PHASE=apply VT_INPUT=$< VT_SWAPS=$(TOP_RESULTS)/5_9_vt_trimmed.tsv VT_OUTPUT=$@ \
 	  $(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/scripts/top_eco_vt.tcl RUN_LOG_NAME_STEM=5_9_eco_vt_apply
 
-# A rerouted step's database $(1) extracted (log $(2)_extract) and trimmed
-# with the VT step's trim on that extraction, with no swaps chosen by the
-# resizer (an empty list), into the rule's target (logs $(3)_eco_vt_*)
-define top_extract_and_trim
-ODB_FILE=$(TOP_RESULTS)/$(1).odb SPEF_FILE=$(TOP_OBJECTS)/$(1).spef \
-	  $(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/scripts/top_extract.tcl RUN_LOG_NAME_STEM=$(2)_extract
-	: > $(TOP_RESULTS)/$(3)_vt_none.tsv
-	VT_PHASE=trim VT_INPUT=$(TOP_RESULTS)/$(1).odb VT_SWAPS=$(TOP_RESULTS)/$(3)_vt_none.tsv VT_TRIMMED=$(TOP_RESULTS)/$(3)_vt_trimmed.tsv \
-	  SPEF_FILE=$(TOP_OBJECTS)/$(1).spef $(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/scripts/top_eco_vt.tcl RUN_LOG_NAME_STEM=$(3)_eco_vt_trim
-	VT_PHASE=apply VT_INPUT=$(TOP_RESULTS)/$(1).odb VT_SWAPS=$(TOP_RESULTS)/$(3)_vt_trimmed.tsv VT_OUTPUT=$@ \
-	  $(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/scripts/top_eco_vt.tcl RUN_LOG_NAME_STEM=$(3)_eco_vt_apply
-endef
-
 # The skew step puts a pad in front of each spine flop still short of
 # setup that can take one, routes those clock nets alone, extracts, and
 # trims again with the VT step's trim on its own extraction (no swaps
-# chosen with the resizer: an empty list).
-$(TOP_RESULTS)/5_12_skew_vt.odb: $(TOP_RESULTS)/5_9_vt.odb $(STAMPS)/top-skew
+# chosen with the resizer: an empty list), into the database that the
+# flow's final step takes up.
+$(TOP_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/5_9_vt.odb $(STAMPS)/top-skew
 	ECO_INPUT=$< ECO_OUTPUT=$(TOP_RESULTS)/5_10_skew.odb SPEF_FILE=$(TOP_OBJECTS)/5_7_eco.spef \
 	  $(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/scripts/top_eco_skew.tcl RUN_LOG_NAME_STEM=5_10_skew
-	$(call top_extract_and_trim,5_10_skew,5_11,5_12)
-	cp $(TOP_RESULTS)/5_10_skew.sdc $(TOP_RESULTS)/5_12_skew_vt.sdc
-
-# The budget step brings the partition pins' outside shares under the
-# partition budgets (top_eco_budget.tcl: an edit session, then one that
-# routes the changed nets alone),
-# extracts, trims again as above, and reads the shares on the trimmed
-# database (top_budget_report.tcl), into the database that the flow's
-# final step takes up.
-TOP_BUDGET_ENV = BUDGET_SDC=$(PROJECT_DIR)/constraints/cpe_chain.sdc PARTITION_LATENCY_TABLE=$(TOP_BUDGET_LATENCY)
-$(TOP_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/5_12_skew_vt.odb $(STAMPS)/top-budget
-	$(TOP_BUDGET_ENV) BUDGET_PHASE=edit ECO_INPUT=$< ECO_OUTPUT=$(TOP_RESULTS)/5_13_budget_edit.odb SPEF_FILE=$(TOP_OBJECTS)/5_10_skew.spef \
-	  BUDGET_NETS=$(TOP_RESULTS)/5_13_budget_nets.txt $(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/scripts/top_eco_budget.tcl RUN_LOG_NAME_STEM=5_13_budget_edit
-	$(TOP_BUDGET_ENV) BUDGET_PHASE=route ECO_INPUT=$(TOP_RESULTS)/5_13_budget_edit.odb ECO_OUTPUT=$(TOP_RESULTS)/5_14_budget.odb \
-	  SPEF_FILE=$(TOP_OBJECTS)/5_10_skew.spef BUDGET_NETS=$(TOP_RESULTS)/5_13_budget_nets.txt \
-	  $(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/scripts/top_eco_budget.tcl RUN_LOG_NAME_STEM=5_14_budget_route
-	$(call top_extract_and_trim,5_14_budget,5_15,5_16)
-	$(TOP_BUDGET_ENV) ODB_FILE=$@ SPEF_FILE=$(TOP_OBJECTS)/5_14_budget.spef BUDGET_TABLE=$(TOP_REPORTS)/5_17_budget_shares.tsv \
-	  $(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/scripts/top_budget_report.tcl RUN_LOG_NAME_STEM=5_17_budget_report
-	cp $(TOP_RESULTS)/5_14_budget.sdc $(TOP_RESULTS)/6_1_fill.sdc
+	ODB_FILE=$(TOP_RESULTS)/5_10_skew.odb SPEF_FILE=$(TOP_OBJECTS)/5_10_skew.spef \
+	  $(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/scripts/top_extract.tcl RUN_LOG_NAME_STEM=5_11_extract
+	: > $(TOP_RESULTS)/5_12_vt_none.tsv
+	VT_PHASE=trim VT_INPUT=$(TOP_RESULTS)/5_10_skew.odb VT_SWAPS=$(TOP_RESULTS)/5_12_vt_none.tsv VT_TRIMMED=$(TOP_RESULTS)/5_12_vt_trimmed.tsv \
+	  SPEF_FILE=$(TOP_OBJECTS)/5_10_skew.spef $(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/scripts/top_eco_vt.tcl RUN_LOG_NAME_STEM=5_12_eco_vt_trim
+	VT_PHASE=apply VT_INPUT=$(TOP_RESULTS)/5_10_skew.odb VT_SWAPS=$(TOP_RESULTS)/5_12_vt_trimmed.tsv VT_OUTPUT=$@ \
+	  $(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/scripts/top_eco_vt.tcl RUN_LOG_NAME_STEM=5_12_eco_vt_apply
+	cp $(TOP_RESULTS)/5_10_skew.sdc $(TOP_RESULTS)/6_1_fill.sdc
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_1_fill.odb
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_final.sdc
@@ -215,6 +185,16 @@ top-stage-report:
 	ODB_FILE=$(BUILD_DIR)/cpe_top/$(STAGE).odb \
 	  $(if $(filter routed,$(STAGE)),SPEF_FILE=$(TOP_SPEF))$(if $(filter final,$(STAGE)),SPEF_FILE=$(TOP_RESULTS)/6_final.spef) \
 	  REPORT_LEVEL=top $(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/scripts/stage_report.tcl RUN_LOG_NAME_STEM=report_$(STAGE)
+
+# The outside share of the period at every partition pin of the final top,
+# read through the partitions' views and their internal clock latency
+# (top_budget_shares.tcl), beside the budgets of the partition SDC. make
+# rebudget reads the same shares flat on sign-off's extraction; this is the
+# reading that a step of the top's flow can act on.
+top-budget-report:
+	BUDGET_SDC=$(PROJECT_DIR)/constraints/cpe_chain.sdc PARTITION_LATENCY_TABLE=$(BUILD_DIR)/cpe_chain/abstract/cpe_chain_latency.tsv \
+	  ODB_FILE=$(TOP_RESULTS)/6_final.odb SPEF_FILE=$(TOP_RESULTS)/6_final.spef BUDGET_TABLE=$(BUILD_DIR)/cpe_top/budget_shares.tsv \
+	  $(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/scripts/top_budget_report.tcl RUN_LOG_NAME_STEM=budget_report
 
 # Sign-off's supply sources, the bump array over the M9 straps, as the
 # [power] section of signoff/cpe_top.toml
