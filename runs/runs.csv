@@ -52,3 +52,8 @@ clean_build_9_top,2026-12-29,cpe_top,final (SIGNOFF FAIL: slack),-2.9,-14.3,21.3
 top_skew_1,2026-12-29,cpe_top,skew step on clean_build_9 (flow STA),3.2,0.0,20.3,,0,,,91aaef5
 clean_build_10_chain,2026-12-29,cpe_chain,final (SIGNOFF PASS),1.9,0.0,6.3,0,0,9960.2,,91aaef5
 clean_build_10_top,2026-12-29,cpe_top,final (SIGNOFF PASS),3.2,0.0,20.7,0,0,4794.7,,91aaef5
+budget_step_1a,2026-12-29,cpe_top,budget step on clean_build_10's top (stopped in repair_timing: RSZ-0074),-84.0,,20.3,,,,,44c2943
+budget_step_1b,2026-12-30,cpe_top,budget step on clean_build_10's top (stopped in repair_timing: RSZ-0074),-134.3,,20.3,,,,,f09f2c2
+budget_step_1c,2026-12-30,cpe_top,budget step edit session on clean_build_10's top (crashed: signal 11),-134.3,,20.3,,,,,ac8f77b
+budget_step_1d,2026-12-30,cpe_top,budget step edit session on clean_build_10's top (crashed: signal 11),-134.3,,20.3,,,,,2d60133
+budget_reading_1,2026-12-30,cpe_top,share reading of clean_build_10's final top (flow STA),3.2,,20.3,,,,,b187bce

@@ -15,7 +15,9 @@
 #              min: late reference + hold uncertainty - the hold
 #              requirement at the pin on its worst path at FF
 # The flat figures are read at the partition's own pin buffer, a few um
-# inside the pin; the difference is the wire between them.
+# inside the pin; the difference is the wire between them. The reading of
+# an output's worst path repeats pin_figure of scripts/rebudget.tcl, which
+# runs in the checks' own sta sessions; the two are kept alike by hand.
 
 set budget_setup_uncertainty 30
 set budget_hold_uncertainty 10

@@ -69,6 +69,17 @@ the `cfg_` inputs 113.1 ps, the `part_` outputs 20.6 ps, the `corr_` outputs
 Every check failed on its broken input. Release 1.1 is the current release;
 the rebudget miss is release 1.0's as well.
 
+Since commit 91aaef5 the flow has not changed: a step that was to bring the
+routed top's partition pins inside their budgets stopped in the resizer in
+every try and was withdrawn (record `runs/budget_step_1.rst`). What it
+added stays: `make -C flow top-budget-report` reads each partition pin's
+outside share on the final top through the partitions' views. On
+clean_build_10's top it read each partition's mean clock arrival within
+0.5 ps of flat timing at SS and FF, and the maxima of the failing groups
+0.6 to 11.8 ps under make rebudget's flat figures; it does not read the
+`cr_` outputs (up to 82.9 ps under) or the `rx_` inputs (13.3 ps over) as
+flat timing does. `make rebudget` remains the check.
+
 The targets, for release 1.0 and for release 1.1's layout:
 
 | target (Specification) | limit | release 1.0 (run clean_build_7, commit d046b84) | release 1.1 (run clean_build_10, commit 91aaef5) | result (1.1) |
@@ -101,6 +112,17 @@ run, are in `runs/` (`runs/earlier_figures.rst`, `runs/runs.csv`).
   `corr_` outputs 15.5 ps, the `st_` output 4.4 ps (and 0.3 ps under its
   hold budget); the top is not implemented against the budgets
   (`tb/pending`). The frame proof (`make budget-readback`) has not passed.
+  The causes, from the flat paths (`runs/budget_step_1.rst`): the pair
+  registers of the `cfg_` inputs of `u_chain2` and `u_chain3` stand at the
+  spine's north end, 210 um from those pins, behind two BUFx2; the reset
+  tree runs down the spine and back before it reaches the `rst_n` pins of
+  `u_chain0` and `u_chain1`, 25 um from its flop, and its window is 171 to
+  512 ps; two or three hold buffers stand behind each `part_` and `corr_`
+  pin over budget, where the minimum leaves room for one less. A step on
+  the routed top that bounded the inputs for the resizer and took hold
+  buffers out stopped in the resizer on a `cfg_` net in every try (RSZ-0074
+  with incremental routing open, a crash in the router's callbacks without
+  it), so the edits are to be made directly in the database.
 - The top is not yet implemented against the partition budgets: on the
   budget models (run budget_top_1) it ended at -24.5 ps of setup and
   -322.7 ps of hold, because the constraints are absolute times taken from
@@ -119,7 +141,8 @@ run, are in `runs/` (`runs/earlier_figures.rst`, `runs/runs.csv`).
 - The skew step's list of registers on port paths repeats a block of the
   ECO rounds (`top_eco.tcl`); it moves into one shared procedure with the
   next change to the rounds, since a change to their script runs them
-  again.
+  again. The top's share reading (`top_budget_shares.tcl`) repeats the
+  path reading of make rebudget's script, kept alike by hand.
 - The top's setup margin at SS is thin: +3.2 ps at sign-off, with the
   flat clock skew at 88.3 ps of its 100 ps after the skew step's pads
   (run clean_build_10).
@@ -157,6 +180,8 @@ make signoff      # make implement, sign-off of both levels, the project's
 make views        # hand-off views under build/*/views, read back against
                   # the sign-off run in build/signoff
 make rebudget     # partition port budgets from flat timing of the last layouts
+make -C flow top-budget-report   # the same shares read on the final top through
+                  # the partitions' views (build/cpe_top/budget_shares.tsv)
 ```
 
 The test command that CI runs is `make ci` (through `.ci/run`). Each flow
