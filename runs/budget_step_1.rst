@@ -173,12 +173,55 @@ the earlier steps' incremental routing left on this database are the
 likely cause of RSZ-0074; that was not shown. The crash without
 incremental routing stands unexplained.
 
+Edits made directly in the database (scratch)
+---------------------------------------------
+
+A scratch script on the same database (run budget_direct_1, kept as
+``runs/budget_step_1_direct.tcl``; not part of the flow) planned
+every change on the timing as read and then made it in the database alone,
+with incremental routing open and no resizer: each BUF or INVx1 to INVx4 on
+the worst path into a bounded input pin went to BUFx6f or INVx5 of the SL
+flavour (57 cells); each net of those paths with loads over 60 um from its
+driver got a BUFx6f SL repeater at the midpoint towards them, again while
+loads stayed over 60 um away (28 repeaters, 3 of them on the reset tree);
+and 125 hold buffers behind ``part_`` and ``corr_`` pins over their target
+went, each only while the pin's minimum share kept 4 ps over its budget
+and the capturing flop 15 ps of hold at FF (planned from one path read per
+corner). Legalization moved no locked cell; the 263 changed nets routed
+to 0 violations. Its reading after extraction (``top_budget_report.tcl``):
+
+.. code-block:: text
+
+   top_budget_report: final rx input     max   735.9 ps (budget 723), min    10.1 ps (budget -2)
+   top_budget_report: final cfg input    max   370.9 ps (budget 356), min    50.6 ps (budget 33)
+   top_budget_report: final ph input     max   314.6 ps (budget 328), min    58.9 ps (budget 49)
+   top_budget_report: final wl input     max   196.9 ps (budget 265), min    33.7 ps (budget 29)
+   top_budget_report: final cr input     max   222.2 ps (budget 250), min    50.1 ps (budget 35)
+   top_budget_report: final reset input  max   534.7 ps (budget 512), min   179.8 ps (budget 171)
+   top_budget_report: final corr output  max    40.5 ps (budget 37), min     2.5 ps (budget -6)
+   top_budget_report: final part output  max    30.5 ps (budget 40), min     1.6 ps (budget -2)
+   top_budget_report: final wl output    max    54.8 ps (budget 55), min    20.7 ps (budget 17)
+   top_budget_report: final cr output    max    27.9 ps (budget 96), min     6.1 ps (budget 1)
+   top_budget_report: final st output    max    58.0 ps (budget 65), min    10.8 ps (budget 19)
+
+Over their budgets in this reading: 3 ``cfg_`` pins, both ``rst_n`` pins,
+2 ``corr_`` pins and the ``st_drop`` minimum of ``u_chain1`` (the script did
+not act on ``st_``); the ``rx_`` figures are the reading's own offset. From
+466.8 ps the ``cfg_`` maximum came down 95.9 ps and ``rst_n`` 99.6 ps, with
+its minimum at 179.8 ps against 171. No sign-off, flat timing or make
+rebudget was run on this layout.
+The top's own timing of that layout through the views read setup WNS
++3.1 ps at SS and hold WNS +20.1 ps at FF, against +3.2 and +20.3 ps
+before the edits.
+
 What the next try needs
 -----------------------
 
-On this database the resizer stopped on these nets in every try, so the
-edits are best made directly in the database, as the skew step makes its pads:
-repeaters every 50 um or so (or the pair registers beside their pins) on the
+On this database the resizer stopped on these nets in every try, while the
+direct edits above routed clean and took most of the way; a step built on
+them (made in the database, as the skew step makes its pads) needs a second
+pass and tighter repeater spacing for the last few pins: repeaters every
+50 um or so (or the pair registers beside their pins) on the
 ``cfg_`` nets of ``u_chain2`` and ``u_chain3``; a reset branch of its own for
 ``u_chain0`` and ``u_chain1``, sized into the 171 to 512 ps window; one hold
 buffer less behind each ``part_`` and ``corr_`` pin over its maximum; and the

@@ -57,3 +57,4 @@ budget_step_1b,2026-12-30,cpe_top,budget step on clean_build_10's top (stopped i
 budget_step_1c,2026-12-30,cpe_top,budget step edit session on clean_build_10's top (crashed: signal 11),-134.3,,20.3,,,,,ac8f77b
 budget_step_1d,2026-12-30,cpe_top,budget step edit session on clean_build_10's top (crashed: signal 11),-134.3,,20.3,,,,,2d60133
 budget_reading_1,2026-12-30,cpe_top,share reading of clean_build_10's final top (flow STA),3.2,,20.3,,,,,b187bce
+budget_direct_1,2026-12-30,cpe_top,direct budget edits on clean_build_10's top in scratch (routed; flow STA after extraction),3.1,,20.1,,0,,,0bc2495

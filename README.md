@@ -122,7 +122,11 @@ run, are in `runs/` (`runs/earlier_figures.rst`, `runs/runs.csv`).
   the routed top that bounded the inputs for the resizer and took hold
   buffers out stopped in the resizer on a `cfg_` net in every try (RSZ-0074
   with incremental routing open, a crash in the router's callbacks without
-  it), so the edits are to be made directly in the database.
+  it). Made directly in the database instead, in a scratch run (run
+  budget_direct_1), the edits routed clean and brought the flow's reading
+  from 466.8 to 370.9 ps on `cfg_`, 634.3 to 534.7 ps on `rst_n`, 52.2 to
+  40.5 ps on `corr_` and 59.1 to 30.5 ps on `part_`, with the top's setup
+  at +3.1 ps; no sign-off was run on that layout.
 - The top is not yet implemented against the partition budgets: on the
   budget models (run budget_top_1) it ended at -24.5 ps of setup and
   -322.7 ps of hold, because the constraints are absolute times taken from
