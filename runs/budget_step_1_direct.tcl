@@ -4,6 +4,7 @@
 # the budget edits on the timing as read and makes them in the database alone:
 # drivers upsized, repeaters on long nets, hold buffers out; then routes the
 # changed nets.
+# In the run, the router's DRC report went to the scratch folder; here it goes to REPORTS_DIR.
 set eco_tag direct
 set eco_input $::env(ECO_INPUT)
 set eco_sdc $::env(TOP_SDC_FILE)
