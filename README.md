@@ -160,7 +160,7 @@ run, are in `runs/` (`runs/earlier_figures.rst`, `runs/runs.csv`).
   stopped chains).
 
 `.ci/run` (`make ci`) with an empty HOME, in a fresh clone of commit
-9757f11, passed with status 0 in 1,459 s.
+ea938cb, passed with status 0 in 1,315 s.
 
 ## Tools
 
