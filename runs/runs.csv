@@ -64,3 +64,5 @@ budget_step_2c,2026-12-30,cpe_top,budget step clock pass (pads off two leaves) i
 budget_step_2d,2026-12-30,cpe_top,budget step clock pass (pads off two leaves; six launching registers SL) in scratch (routed; the script of 6541d35),,,,,0,,,1b615e8
 clean_build_12_chain,2026-12-30,cpe_chain,final (SIGNOFF PASS; not rebuilt: clean_build_10's layout),1.9,0.0,6.3,0,0,9960.2,,6541d35
 clean_build_12_top,2026-12-30,cpe_top,final (SIGNOFF PASS; make rebudget fails: rx_ 0.2 ps over),3.1,0.0,18.9,0,0,4796.9,,6541d35
+clean_build_11_chain,2026-12-30,cpe_chain,final from an empty build folder (SIGNOFF PASS),1.9,0.0,6.3,0,0,9960.2,,6541d35
+clean_build_11_top,2026-12-30,cpe_top,final from an empty build folder (SIGNOFF PASS; make rebudget fails: rx_ 0.2 ps over),3.1,0.0,18.9,0,0,4796.9,,6541d35

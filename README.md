@@ -94,10 +94,12 @@ of 512 and 181.9 over its minimum of 171, `corr_` 29.0 of 37, `part_` 32.2
 of 40, `st_` 60.6 of 65 and 33.1 over 19) but the `rx_` inputs, which the
 step leaves to flat timing: 723.2 ps against 723 into `u_chain0`, 0.2 ps
 over, where clean_build_10 had met it. The development runs are in
-`runs/budget_step_2.rst`. A `make signoff` of commit 6541d35 from an empty
-build folder (run clean_build_11, started before the step was committed
-and moved to it before the top's skew step) had not ended when this was
-written.
+`runs/budget_step_2.rst`. Run clean_build_11, a `make signoff` of commit
+6541d35 from an empty build folder (started at commit 3d27121 and moved to
+6541d35 before the top's skew step, whose inputs that commit leaves as they
+were), ended with every verdict, figure and check line equal to
+clean_build_12's, the 0.2 ps rebudget miss included (record
+`runs/clean_build_11.rst`).
 
 `make -C flow top-budget-report` reads each partition pin's outside share
 on the final top through the partitions' views. On clean_build_10's top it
