@@ -15,12 +15,29 @@
 #              min: late reference + hold uncertainty - the hold
 #              requirement at the pin on its worst path at FF
 # The flat figures are read at the partition's own pin buffer, a few um
-# inside the pin; the difference is the wire between them. The reading of
-# an output's worst path repeats pin_figure of scripts/rebudget.tcl, which
-# runs in the checks' own sta sessions; the two are kept alike by hand.
+# inside the pin; the difference is the wire between them.
+#
+# Inputs launched from ports (budget_port_groups) count from the input
+# delay's reference register (at_mean_arrival in the top SDC). Here that is
+# the spine register nearest the spine's mean at both corners; flat
+# sign-off takes the register nearest the mean of every register of both
+# levels at its one corner, where the partitions' registers set the mean.
+# Their shares are read in the flat frame: less the arrival of this
+# session's reference register (late at SS, early at FF), plus the mean
+# arrival of every register of both levels (the spine's registers read
+# here, each partition's as its reference times the register count of the
+# latency table). On clean_build_11's top this read the rx_ maxima 0.3 to
+# 0.4 ps under make rebudget's flat figures and the least minimum 0.6 ps
+# under it, where this session's own frame read them 22.3 ps over (run
+# rx_frame_1).
+#
+# The reading of an output's worst path repeats pin_figure of
+# scripts/rebudget.tcl, which runs in the checks' own sta sessions; the two
+# are kept alike by hand.
 
 set budget_setup_uncertainty 30
 set budget_hold_uncertainty 10
+set budget_port_groups {rx}
 
 # Budgets of the partition SDC: group -> {direction patterns max min}
 proc budget_table {sdc} {
@@ -57,9 +74,19 @@ proc budget_latency_table {file} {
     error "budget: unexpected header in $file"
   }
   set table {}
+  set ::budget_partition_registers ""
   while {[gets $stream line] >= 0} {
-    lassign [split $line \t] corner slew early late
+    # the table joins one file of each corner, each with its header
+    if {$line eq $header} {
+      continue
+    }
+    lassign [split $line \t] corner slew early late registers
     dict lappend table $corner [list $slew $early $late]
+    if {![string is integer -strict $registers] || $registers <= 0
+        || ($::budget_partition_registers ne "" && $registers != $::budget_partition_registers)} {
+      error "budget: register count '$registers' in $file"
+    }
+    set ::budget_partition_registers $registers
   }
   close $stream
   foreach corner {slow fast} {
@@ -130,6 +157,46 @@ proc budget_reference {partition corner} {
                [expr {$late_pin + $::ocv_late * [budget_interpolate $rows $slew 2]}]]
 }
 
+# Offsets of the flat frame for inputs launched from ports: dict of corner
+# (slow, fast) -> the reference register's arrival in this session less the
+# mean arrival of every register of both levels
+proc budget_port_frame {partitions} {
+  set keys [array names ::clock_arrival::chosen clk,*]
+  if {[llength $keys] != 1} {
+    error "budget: [llength $keys] reference registers of clk in the SDC, not one"
+  }
+  set reference $::clock_arrival::chosen([lindex $keys 0])
+  set frame {}
+  foreach corner {slow fast} side {max min} index {1 0} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
+      if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+        continue
+      }
+      set arrival [budget_arrival $pin $corner $side rise]
+      if {$arrival eq ""} {
+        error "budget: no $corner clock arrival at [get_full_name $pin]"
+      }
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+    set spine $count
+    foreach partition $partitions {
+      set sum [expr {$sum + $::budget_partition_registers * [lindex [budget_reference $partition $corner] $index]}]
+      incr count $::budget_partition_registers
+    }
+    set own [budget_arrival $reference $corner $side rise]
+    if {$own eq ""} {
+      error "budget: no $corner arrival at the reference register [get_full_name $reference]"
+    }
+    dict set frame $corner [expr {$own - $sum / $count}]
+    puts [format "budget: inputs from ports at %s read %.1f ps earlier: reference register %s at %.1f ps, mean of %d registers %.1f ps (%d of the spine)" \
+      $corner [dict get $frame $corner] [get_full_name $reference] $own $count [expr {$sum / $count}] $spine]
+  }
+  return $frame
+}
+
 # Share of one partition pin at one side, or "" where no path is timed
 proc budget_share {pin direction side reference} {
   set corner [expr {$side eq "max" ? "slow" : "fast"}]
@@ -167,6 +234,7 @@ proc budget_shares {partitions} {
   sta::worst_slack_cmd max
   sta::worst_slack_cmd min
   set shares {}
+  set frame [budget_port_frame $partitions]
   foreach partition $partitions {
     set slow_reference [budget_reference $partition slow]
     set fast_reference [budget_reference $partition fast]
@@ -183,6 +251,14 @@ proc budget_shares {partitions} {
           }
           set max [budget_share $pin $direction max $slow_reference]
           set min [budget_share $pin $direction min $fast_reference]
+          if {$group in $::budget_port_groups} {
+            if {$max ne ""} {
+              set max [expr {$max - [dict get $frame slow]}]
+            }
+            if {$min ne ""} {
+              set min [expr {$min - [dict get $frame fast]}]
+            }
+          }
           lappend shares [list $pin $group $direction $max $min]
         }
       }

@@ -17,11 +17,11 @@
 # difference between this reading and make rebudget's flat one, which
 # counts from the partition's own pin buffer: on clean_build_10 the flat
 # maxima read 0.6 to 11.8 ps above this reading in every failing group, and
-# the flat minima at most 0.6 ps below it (run budget_reading_1). The rx_ inputs are
-# left (budget_left): this reading counts them from the port's input delay
-# and reads them 13.3 ps above the flat figure, which meets its budget.
+# the flat minima at most 0.6 ps below it (run budget_reading_1). Inputs
+# launched from ports (the rx_ group) are read in the flat frame
+# (top_budget_shares.tcl).
 #
-# Input over (the path from a spine register or port to the pin, at SS),
+# Input over (the path from a spine register to the pin, at SS),
 # structure pass:
 #   - its buffers and inverters take BUFx6f or INVx5 in SL, other cells SL;
 #   - a path net with loads more than repeater_reach um from its driver
@@ -41,11 +41,14 @@
 #     every partition output that it takes its maximum;
 #   - a launching register still over after that takes its SL twin, where
 #     the paths it starts keep hold_floor ps of hold at FF.
-# Output over (the path from the pin to a spine register, at SS), both
-# passes:
-#   - hold buffers on the path come out while the pin's minimum keeps
-#     budget_margin_min ps and the path's hold at FF hold_floor ps;
+# Output over (the path from the pin to a spine register, at SS), and input
+# from a port over (the path from the port to the pin, at SS), both passes:
+#   - hold buffers on the path outside the partition come out while the
+#     pin's minimum keeps budget_margin_min ps and the path's hold at FF
+#     hold_floor ps, where the buffer has one driver and one load;
 #   - its other cells take SL where the minimum keeps swap_room ps.
+# A port path's hold buffers keep its hold at FF: sizing them up as
+# drivers, as the rule for a register's input path does, would take it.
 # Pin under, clock pass: delay_cell buffers next to the pin, as many as it
 # needs, where its maximum keeps its margin. A cell's delay is taken as the
 # median at FF and at SS of the delay_cell hold buffers already in the
@@ -65,7 +68,6 @@ set ::budget_table [budget_table $::env(BUDGET_SDC)]
 set ::budget_latency [budget_latency_table $::env(PARTITION_LATENCY_TABLE)]
 
 set partitions {u_chain0 u_chain1 u_chain2 u_chain3}
-set budget_left {rx}
 set budget_margin_max 12
 set budget_margin_min 2
 set hold_floor 15
@@ -137,6 +139,19 @@ proc in_top {inst} {
   return [expr {![[$inst getMaster] isBlock]}]
 }
 
+# A hold buffer that can come out: its input net has its driver (a cell or
+# a port) and this buffer alone, its output net this buffer and one load
+proc removable_hold {inst} {
+  set in [[$inst findITerm A] getNet]
+  set out [[$inst findITerm Y] getNet]
+  if {$in eq "NULL" || $out eq "NULL" || [llength [$out getITerms]] != 2 || [llength [$out getBTerms]] != 0} {
+    return 0
+  }
+  set iterms [llength [$in getITerms]]
+  set bterms [llength [$in getBTerms]]
+  return [expr {$iterms == 2 || ($iterms == 1 && $bterms == 1)}]
+}
+
 # Plan
 set masters {}
 set path_nets {}
@@ -153,9 +168,7 @@ set min_room {}
 foreach share $shares {
   lassign $share pin group direction max min
   lassign [budget_window $share] bmax bmin
-  if {$group in $budget_left} {
-    continue
-  }
+  set from_port [expr {$group in $::budget_port_groups}]
   if {$direction eq "input" && $min ne ""} {
     dict set min_room [get_full_name $pin] [expr {$min - $bmin - $budget_margin_min}]
     dict set min_pins [get_full_name $pin] $pin
@@ -169,7 +182,7 @@ foreach share $shares {
   }
   set path [lindex [find_timing_paths -through $pin -path_delay max -scene slow -group_path_count 1 -endpoint_path_count 1] 0]
   set points [get_property $path points]
-  if {$direction eq "input" && $budget_pass eq "clock"} {
+  if {$direction eq "input" && !$from_port && $budget_pass eq "clock"} {
     set start [get_property $path startpoint]
     if {![get_property $start is_port]} {
       set flop [sta::sta_to_db_inst [get_cells -of_objects $start]]
@@ -180,7 +193,7 @@ foreach share $shares {
     }
     continue
   }
-  if {$direction eq "input"} {
+  if {$direction eq "input" && !$from_port} {
     set last ""
     foreach point $points {
       set p [get_property $point pin]
@@ -214,7 +227,9 @@ foreach share $shares {
     }
     continue
   }
-  # output: hold buffers out, then SL on the rest of the path
+  # output, or input from a port: hold buffers out, then SL on the rest of
+  # the path outside the partition (after the pin for an output, before it
+  # for an input)
   set need [expr {$max - ($bmax - $budget_margin_max)}]
   set room [expr {$min - ($bmin + $budget_margin_min)}]
   set slow_delay {}
@@ -227,10 +242,10 @@ foreach share $shares {
     if {$p eq $pin} {
       set passed 1
     }
-    if {$passed && $previous ne "" && [get_property $p direction] eq "output" && ![get_property $p is_port]} {
+    if {$passed == ($direction eq "output") && $previous ne "" && [get_property $p direction] eq "output" && ![get_property $p is_port]} {
       set inst [sta::sta_to_db_inst [get_cells -of_objects $p]]
       if {[in_top $inst] && ![[$inst getMaster] isSequential]} {
-        if {[string match hold* [$inst getName]]} {
+        if {[string match hold* [$inst getName]] && [removable_hold $inst]} {
           dict set slow_delay [$inst getName] [expr {$arrival - $previous}]
         } else {
           lappend cells $inst
@@ -310,7 +325,7 @@ foreach share $shares {
   }
   lassign $share pin group direction max min
   lassign [budget_window $share] bmax bmin
-  if {$group in $budget_left || $min eq "" || $min >= $bmin + $budget_margin_min} {
+  if {$min eq "" || $min >= $bmin + $budget_margin_min} {
     continue
   }
   set need [expr {$bmin + $budget_margin_min - $min}]
@@ -552,7 +567,7 @@ foreach cell [dict keys $removals] {
   set inst [$block findInst $cell]
   set in [[$inst findITerm A] getNet]
   set out [[$inst findITerm Y] getNet]
-  if {[llength [$out getITerms]] != 2 || [llength [$in getITerms]] != 2} {
+  if {![removable_hold $inst]} {
     puts "$eco_tag: $cell is not in a chain of single loads, kept"
     continue
   }
