@@ -651,12 +651,14 @@ def run_resets():
         return rise
 
     parity_reads = []
+    p_now = 48
     cases = (('rst-copies-odd', [(cm.PTRS, 31), (cm.CTRL, ALL)], 60),
              ('rst-copies-even', [(cm.PTRS, 31), (cm.LOOP, 0x602), (cm.CTRL, ALL)], 100))
     for name, writes, length in cases:
         if name not in LEAVE_OUT:
             rise = copies_then_rst(t + 300, writes, length, [(cm.PTRS, 63)])
             t = symbols(rise + 400, 1, p=64)
+            p_now = 64
             parity_reads.append(t + 200)
             t += 400
 
@@ -675,6 +677,7 @@ def run_resets():
         run.block(rise + 500, config_writes(p=64, prb=(0, 1, 0))
                   + [dict(op='WR', addr=cm.CTRL, data=ALL)])
         t = symbols(rise + 800, 1, p=64)
+        p_now = 64
         parity_reads.append(t + 200)
         t += 400
 
@@ -694,6 +697,23 @@ def run_resets():
         run.rd(rewrite_at + 300, cm.CFGSTAT)
         t = symbols(rewrite_at + 500, 1, p=40)
         t = symbols(t, 1, p=56)
+        p_now = 56
+
+    # rst_n alone with both loop phases far from 0, then a symbol whose panel A
+    # PT-RS tones are blank: panel A coasts on pred_A, which the reset cleared,
+    # so its data tones leave derotated by phase 0, not by the phase before
+    # the reset. The symbol after has both panels again.
+    if 'rst-coast-first' not in LEAVE_OUT:
+        for _ in range(2):
+            starts.append(t)
+            t = place(run, t, p_now, 120.0, -100.0, skew=(0, 1, 0, 2))
+            index += 1
+        fall = t + 300
+        run.reset(fall, 4)
+        t = symbols(fall + 4 + 400, 1, p=p_now, pilot=(0.0, 1.0))
+        t = symbols(t, 1, p=p_now)
+        parity_reads.append(t + 200)
+        t += 400
     run.extend(t + 600)
     run.structure()
     groups = run.groups()
