@@ -347,14 +347,18 @@ The ids in the third column are the findings of the Design review document.
        CTRL last and taken 12 ``hclk`` cycles after the rise. Last come the
        copy cases ``rst-copies-odd``, ``rst-copies-even``,
        ``rst-ctrl-cleared`` and ``hreset-copies-odd`` (see Late chains and
-       copies across resets).
+       copies across resets), and then ``rst-coast-first``: two symbols at
+       120 and -100 degrees, ``rst_n`` alone for 4 cycles, and a symbol
+       whose panel A PT-RS tones are blank, so that panel A coasts in the
+       acquiring symbol.
      - R3, R4, R12, R1
      - outputs cut and resumed by segment; transfers taken in the reset
        window and lost; chain 3's queue credits after the reset; accesses
        after each reset; STATUS
        and counters unchanged by ``rst_n`` and cleared by ``hresetn``; P of
        the symbol after each copy sweep step; ACQ from ``hresetn`` alone and
-       the old P in the next symbol
+       the old P in the next symbol; the predictions cleared by ``rst_n``,
+       from panel A's data tones derotated by phase 0 while it coasts
    * - ``chains``
      - P = 64 with skews of 0, 3, 5 and 8 cycles. Chain 3 runs 56 cycles
        late for four symbols, so it drops one in each of its four symbol
@@ -386,9 +390,9 @@ The ids in the third column are the findings of the Design review document.
 Results
 -------
 
-Every run passes on the RTL of commit f461431, and so does ``make
-chain-release``. The figures below are from one ``tb/run.sh`` of all seven
-runs at that commit, which took 27.2 s together on a loaded machine:
+Every run passes on commit b8c160e, and so does ``make chain-release``. The
+figures below are from one ``tb/run.sh`` of all seven runs at that commit,
+which took 30.3 s together while a partition flow ran beside it:
 
 .. list-table::
    :header-rows: 1
@@ -399,37 +403,35 @@ runs at that commit, which took 27.2 s together on a loaded machine:
      - figure
    * - ``workload``
      - 39,955
-     - 3.1 s
+     - 3.6 s
      - tones_per_cycle 0.9987
    * - ``loads``
      - 33,780
-     - 2.5 s
+     - 3.3 s
      - window_loads 1, window_requests 0, window_tones 4
    * - ``config``
      - 37,080
-     - 2.6 s
+     - 3.3 s
      -
    * - ``status``
      - 25,696
-     - 1.8 s
+     - 3.0 s
      -
    * - ``resets``
-     - 107,352
-     - 8.3 s
+     - 114,792
+     - 8.9 s
      - window_loads 16, window_requests 15, window_tones 12
    * - ``chains``
      - 84,784
-     - 6.7 s
+     - 6.4 s
      - window_loads 0, window_requests 0, window_tones 144
    * - ``framing``
      - 24,398
-     - 2.1 s
+     - 1.8 s
      -
 
 ``make chain-release`` at the same commit prints "symbol 1 released at 1174,
-symbol 2 at 2690, its first partial at 2696" and PASS. Symbol 3 of that test
-was added later (see Mutants), and the test then also prints "symbol 3 at
-4264".
+symbol 2 at 2690, its first partial at 2696, symbol 3 at 4264" and PASS.
 
 The RTL takes every load and request offered 0 to 3 cycles after ``rst_n``
 falls while its port is free, and its outputs fall in the 4th cycle, which is
@@ -440,8 +442,8 @@ Mutants
 
 The sign-off function checks (``signoff run`` with ``--only
 lock,design,bench,coverage,mutants``) were run on both levels at commit
-f461431, and again after symbol 3 was added to chain-release, with every
-step passing and the same figures both times. The mutant check draws 30
+f461431, again after symbol 3 was added to chain-release, and at commit
+b8c160e, with every step passing and the same figures each time. The mutant check draws 30
 mutants over all modules and 20 in control logic, and runs them against the
 top bench only. At the ``cpe_chain`` level the mutant sits in all four
 partitions of the top bench. One ``cpe_chain`` mutant of the first draw (13,
@@ -511,6 +513,23 @@ survivors are caught as follows:
      - ``make chain-release``
      - "FAIL 1574 partials of symbol 2, expected 1583", because the drop of
        symbol 3 cuts the last 9 partials of symbol 2
+
+One fault outside the sign-off draw needs ``rst-coast-first``: the prediction
+register of ``cpe_loop_update`` written in every cycle except the prediction
+slot (``if (take_prediction)`` made ``if (!(take_prediction))``). From two
+cycles after each phase step it holds the same predictions as the RTL, long
+before the next symbol's angles are taken, since the spine spaces its
+releases by 1,584 - P cycles. It differs only after ``rst_n``: the phase
+registers have no reset, so the prediction takes the phase from before the
+reset instead of 0, and only a panel that coasts in the acquiring symbol
+uses its prediction. At power-up the bench's registers start at 0, so
+``status``, in which panel A coasts from the first symbol, does not show it.
+On a copy of the RTL in the build folder with the change made by hand,
+``resets`` fails with ``BENCH FAIL resets: cycle 110723: output 72017 got l0
+ffa53 0069d l1 ff0c8 fef5a, expected l0 ff001 007ac l1 00913 fec5b`` (the
+first combined tone of the coasting symbol). With the case left out
+(``generate.py --leave-out rst-coast-first``) the same copy passes
+``resets``.
 
 The checks of the reset window were seen to fail in the same way, on hand
 changes to the spine's reset and on damaged vector files:

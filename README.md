@@ -201,6 +201,10 @@ run, are in `runs/` (`runs/earlier_figures.rst`, `runs/runs.csv`).
   optimistic by up to 14 ps at FF; the flat report is the one to read.
 - The partition ECO repairs slew 30% below the limit; sign-off's DRC draws
   273 of the top's 1365 windows.
+- The `resets` case `rst-coast-first` (commit b8c160e; Verification,
+  Mutants) has run at RTL only: `tb/run.sh` and the sign-off function
+  checks of both levels. The gate-level runs of `make signoff` have not
+  run it; the last sign-off, run clean_build_13, is of commit c5dcf33.
 - A chain whose last PT-RS tone comes more than 1,576 - P cycles after that
   of the first chain of a window can still open a window of its own: it
   cannot be told from an early start of the next symbol (Interface, Late and
@@ -220,7 +224,7 @@ signed off.
 ## Use
 
 ```
-make bench        # the seven bench runs in Verilator (about 25 s)
+make bench        # the seven bench runs in Verilator (about 30 s)
 make ci           # what CI runs: lock, design, bench, coverage and mutants
                   # of both levels, cpe_chain through global placement with
                   # its checks, and the early sign-off of both levels
