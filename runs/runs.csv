@@ -70,3 +70,5 @@ rx_frame_1,2026-12-30,cpe_top,reading of clean_build_11's top in the flat frame 
 budget_step_3a,2026-12-30,cpe_top,budget step both passes with the rx_ rule in scratch (routed; flow reading rx_ 708.5 ps of 723; every group inside its margins),,,,,0,,,6541d35
 clean_build_13_chain,2026-12-30,cpe_chain,final from an empty build folder (SIGNOFF PASS),1.9,0.0,6.3,0,0,9960.2,,c5dcf33
 clean_build_13_top,2026-12-30,cpe_top,final from an empty build folder (SIGNOFF PASS; every project check passes; make rebudget within every budget),3.1,0.0,18.8,0,0,4794.7,,c5dcf33
+clean_build_14_chain,2026-12-31,cpe_chain,final from an empty build folder (SIGNOFF PASS),1.9,0.0,6.3,0,0,9960.2,,b8c160e
+clean_build_14_top,2026-12-31,cpe_top,ECO rounds (stopped in the VT step; no verdict),-23.8,,21.3,,,,,b8c160e

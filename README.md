@@ -202,9 +202,13 @@ run, are in `runs/` (`runs/earlier_figures.rst`, `runs/runs.csv`).
 - The partition ECO repairs slew 30% below the limit; sign-off's DRC draws
   273 of the top's 1365 windows.
 - The `resets` case `rst-coast-first` (commit b8c160e; Verification,
-  Mutants) has run at RTL only: `tb/run.sh` and the sign-off function
-  checks of both levels. The gate-level runs of `make signoff` have not
-  run it; the last sign-off, run clean_build_13, is of commit c5dcf33.
+  Mutants) has run on the RTL (`tb/run.sh` and the sign-off function
+  checks of both levels) and on the partition's netlists: run
+  clean_build_14, `make signoff` of b8c160e from an empty build folder,
+  gave `SIGNOFF PASS cpe_chain: 28 passed` with every gate-level run
+  passing, and was stopped in the top's VT step for lack of time (record
+  `runs/clean_build_14.rst`). The top's gate-level runs have not run it;
+  the last top sign-off, run clean_build_13, is of commit c5dcf33.
 - A chain whose last PT-RS tone comes more than 1,576 - P cycles after that
   of the first chain of a window can still open a window of its own: it
   cannot be told from an early start of the next symbol (Interface, Late and
